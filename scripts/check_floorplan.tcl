@@ -6,6 +6,8 @@ set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set database    $::env(DB)
 set chain_map   [expr {[info exists ::env(CHAIN_MAP)] ? $::env(CHAIN_MAP) : ""}]
 
+source $project_dir/scripts/layout_common.tcl
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
@@ -21,16 +23,6 @@ set scan_outputs      {llr_data[0] llr_data[1] llr_data[2] llr_data[3] llr_data[
 set signal_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
 set supply_layers     {Metal1 Metal4 Metal5 TopMetal1 TopMetal2}
 set notch_layers      {TopMetal1 TopMetal2}
-
-# Pads per side: all, core supply pairs, IO supply pairs
-set side_pads(west)  {20 1 0}
-set side_pads(north) {6  1 2}
-set side_pads(east)  {13 1 1}
-set side_pads(south) {19 2 1}
-
-set port_side(west)  {smp_data* smp_valid smp_clk}
-set port_side(east)  {llr_data* llr_valid llr_msb llr_clk}
-set port_side(south) {clk rst_n ring_clk ring_din ring_load ring_dout tck tms tdi trst_n tdo scan_en test_mode}
 
 # ------------------------------------------------------------------------------
 # Bookkeeping
@@ -68,66 +60,19 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc um {value} { return [expr {$value / double($::dbu)}] }
-
 proc overlaps {a b} {
     lassign $a ax1 ay1 ax2 ay2
     lassign $b bx1 by1 bx2 by2
     return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
 }
 
-proc corners {box} { return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-
-proc box_of {object} { return [corners [$object getBBox]] }
-
-proc grow {box amount} {
-    lassign $box x1 y1 x2 y2
-    return [list [expr {$x1 - $amount}] [expr {$y1 - $amount}] [expr {$x2 + $amount}] [expr {$y2 + $amount}]]
-}
-
-proc clip {box to} {
-    lassign $box x1 y1 x2 y2
-    lassign $to tx1 ty1 tx2 ty2
-    return [list [expr {max($x1, $tx1)}] [expr {max($y1, $ty1)}] [expr {min($x2, $tx2)}] [expr {min($y2, $ty2)}]]
-}
-
-# Area covered by a set of boxes, each point counted once
-proc union_area {boxes} {
-    set xs {}
-    set ys {}
-    foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        if {$x2 <= $x1 || $y2 <= $y1} continue
-        lappend xs $x1 $x2
-        lappend ys $y1 $y2
-    }
-    set xs [lsort -unique -integer $xs]
-    set ys [lsort -unique -integer $ys]
-    set area 0.0
-    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-        set xa [lindex $xs $i]
-        set xb [lindex $xs [expr {$i + 1}]]
-        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-            set ya [lindex $ys $j]
-            set yb [lindex $ys [expr {$j + 1}]]
-            foreach box $boxes {
-                lassign $box x1 y1 x2 y2
-                if {$x1 <= $xa && $xb <= $x2 && $y1 <= $ya && $yb <= $y2} {
-                    set area [expr {$area + double($xb - $xa) * ($yb - $ya)}]
-                    break
-                }
-            }
-        }
-    }
-    return $area
-}
+proc box_of {object} { return [corners_of [$object getBBox]] }
 
 # ------------------------------------------------------------------------------
 # Objects
 # ------------------------------------------------------------------------------
 
-set core [corners [$block getCoreArea]]
-set die  [corners [$block getDieArea]]
+set core [corners_of [$block getCoreArea]]
 lassign $core core_x1 core_y1 core_x2 core_y2
 set notch [list [expr {$core_x1 + ($core_x2 - $core_x1) / 2}] [expr {$core_y1 + ($core_y2 - $core_y1) * 2 / 3}] $core_x2 $core_y2]
 
@@ -193,7 +138,7 @@ check notch_blockages {
         set found 0
         foreach obstruction [$block getObstructions] {
             set box [$obstruction getBBox]
-            if {[[$box getTechLayer] getName] eq $layer && [corners $box] eq $notch} { set found 1 }
+            if {[[$box getTechLayer] getName] eq $layer && [corners_of $box] eq $notch} { set found 1 }
         }
         if {!$found} { lappend missing $layer }
     }
@@ -210,7 +155,7 @@ check notch_wires {
                 if {[$shape isVia]} continue
                 set layer [[$shape getTechLayer] getName]
                 if {$supply && $layer in $notch_layers} continue
-                if {[overlaps [corners $shape] $notch]} { lappend found "[$net getName]/$layer" }
+                if {[overlaps [corners_of $shape] $notch]} { lappend found "[$net getName]/$layer" }
             }
         }
         set wire [$net getWire]
@@ -243,17 +188,6 @@ check keep_outs {
 # ------------------------------------------------------------------------------
 # Pads
 # ------------------------------------------------------------------------------
-
-proc side_of {inst} {
-    lassign [box_of $inst] x1 y1 x2 y2
-    lassign $::die dx1 dy1 dx2 dy2
-    set distances [list \
-        [list west  [expr {$x1 - $dx1}]] \
-        [list east  [expr {$dx2 - $x2}]] \
-        [list south [expr {$y1 - $dy1}]] \
-        [list north [expr {$dy2 - $y2}]]]
-    return [lindex [lsort -integer -index 1 $distances] 0 0]
-}
 
 check pad_sides {
     set problems {}

@@ -4,6 +4,7 @@
 
 set script_path [file normalize [info script]]
 source [file join [file dirname $script_path] .. flow settings.tcl]
+source [file join [file dirname $script_path] layout_common.tcl]
 
 set database [file normalize [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/final/$design.odb"}]]
 set report   [file normalize [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$build_dir/reports/measure.rpt"}]]
@@ -19,11 +20,7 @@ set utilization_max 55.0
 set halo            10.0
 set core_pads       5
 set ir_limit_pct    2.0
-
-set port_side(west)  {smp_data* smp_valid smp_clk}
-set port_side(east)  {llr_data* llr_valid llr_msb llr_clk}
-set port_side(south) {clk rst_n ring_clk ring_din ring_load ring_dout tck tms tdi trst_n tdo scan_en test_mode}
-set signal_ports     40
+set signal_ports    40
 
 set supply_kind(sg13g2_IOPadVdd)   vdd
 set supply_kind(sg13g2_IOPadVss)   vss
@@ -56,10 +53,6 @@ foreach sram $srams { lappend typical_libs [kit_view lib/${sram}_typ_1p20V_25C.l
 # ------------------------------------------------------------------------------
 # Common
 # ------------------------------------------------------------------------------
-
-proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
-
-proc corners_of {box} { return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
 
 proc write_part {path lines} {
     set handle [open $path w]
@@ -463,46 +456,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # Utilization
 # ------------------------------------------------------------------------------
 
-proc grow {box amount} {
-    lassign $box x1 y1 x2 y2
-    return [list [expr {$x1 - $amount}] [expr {$y1 - $amount}] [expr {$x2 + $amount}] [expr {$y2 + $amount}]]
-}
-
-proc clip {box to} {
-    lassign $box x1 y1 x2 y2
-    lassign $to tx1 ty1 tx2 ty2
-    return [list [expr {max($x1, $tx1)}] [expr {max($y1, $ty1)}] [expr {min($x2, $tx2)}] [expr {min($y2, $ty2)}]]
-}
-
-# Area covered by a set of boxes, each point counted once
-proc union_area {boxes} {
-    set xs {}
-    set ys {}
-    set kept {}
-    foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        if {$x2 <= $x1 || $y2 <= $y1} continue
-        lappend kept $box
-        lappend xs $x1 $x2
-        lappend ys $y1 $y2
-    }
-    set xs [lsort -unique -integer $xs]
-    set ys [lsort -unique -integer $ys]
-    set area 0.0
-    foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
-        foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
-            foreach box $kept {
-                lassign $box x1 y1 x2 y2
-                if {$x1 <= $xa && $xb <= $x2 && $y1 <= $ya && $yb <= $y2} {
-                    set area [expr {$area + double($xb - $xa) * ($yb - $ya)}]
-                    break
-                }
-            }
-        }
-    }
-    return $area
-}
-
 proc um2 {area} { return [format %.0f [expr {$area / $::dbu / $::dbu}]] }
 
 # Fill and decap cells are CORE SPACER in this kit, taps CORE WELLTAP
@@ -560,17 +513,6 @@ attempt measure_utilization {
 # ------------------------------------------------------------------------------
 # Pads
 # ------------------------------------------------------------------------------
-
-proc side_of {inst} {
-    lassign [corners_of [$inst getBBox]] x1 y1 x2 y2
-    lassign [corners_of [[ord::get_db_block] getDieArea]] dx1 dy1 dx2 dy2
-    set distances [list \
-        [list west  [expr {$x1 - $dx1}]] \
-        [list east  [expr {$dx2 - $x2}]] \
-        [list south [expr {$y1 - $dy1}]] \
-        [list north [expr {$dy2 - $y2}]]]
-    return [lindex [lsort -integer -index 1 $distances] 0 0]
-}
 
 proc planned_side {port} {
     foreach side {west east south} {

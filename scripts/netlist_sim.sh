@@ -136,7 +136,7 @@ build_verilator() {
     verilator --binary --timing --timescale 1ns/1ps -j 2 \
         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-        -Wno-ZERODLY -Wno-ASSIGNIN -Wno-SPECIFYIGN -DFUNCTIONAL \
+        -Wno-ZERODLY -Wno-ASSIGNIN -Wno-SPECIFYIGN -DFUNCTIONAL -Itb/netlist \
         --top-module $top --Mdir $build/$top -o $top \
         tb/netlist/$top.sv $netlist $verilator_models > $build/$top.build.log 2>&1 \
         || { grep "%Error" $build/$top.build.log | head -10; return 1; }
@@ -144,7 +144,7 @@ build_verilator() {
 
 build_icarus() {
     local top=$1
-    iverilog -g2012 -DFUNCTIONAL -s $top -o $build/$top.vvp \
+    iverilog -g2012 -DFUNCTIONAL -I tb/netlist -s $top -o $build/$top.vvp \
         tb/netlist/$top.sv $netlist $icarus_models > $build/$top.build.log 2>&1 \
         || { grep -v "ifnone" $build/$top.build.log | head -10; return 1; }
 }

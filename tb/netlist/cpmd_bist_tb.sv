@@ -16,12 +16,7 @@ localparam [3:0]   IR_CAPTURE     = 4'b0101;
 localparam [31:0]  IDCODE         = 32'h1C3D_0001;
 localparam int     BIST_BITS      = 12;
 
-// Clocks and pin timing, in ns
-localparam real    CLK_HALF_NS    = 3.75;
-localparam real    TCK_PERIOD_NS  = 100.0;
-localparam real    TCK_FIRST_NS   = 71.3;
-localparam real    RING_PERIOD_NS = 100.0;
-localparam real    RING_FIRST_NS  = 43.7;
+// Pin timing, in ns
 localparam real    PIN_DRIVE_NS   = 31.3;
 localparam real    TDO_STROBE_NS  = 20.0;
 localparam real    TRST_LOW_NS    = 119.9;
@@ -38,79 +33,18 @@ localparam int     STUCK_BIT      = 5;
 // Chip
 // ============================================================================
 
-logic        clk       = 1'b0;
+// Functional mode, both resets asserted
 logic        rst_n     = 1'b0;
-logic        ring_clk  = 1'b0;
-logic        ring_din  = 1'b0;
-logic        ring_load = 1'b0;
-logic        tck       = 1'b0;
-logic        tms       = 1'b1;
-logic        tdi       = 1'b0;
 logic        trst_n    = 1'b0;
 logic        scan_en   = 1'b0;
 logic        test_mode = 1'b0;
-logic        smp_valid = 1'b0;
-logic [15:0] smp_data  = 16'h0000;
 
-wire         smp_clk;
-wire         llr_clk;
-wire  [5:0]  llr_data;
-wire         llr_valid;
-wire         llr_msb;
-wire         ring_dout;
-wire         tdo;
+`include "cpmd_netlist_bench.svh"
 
 // tdo floats outside Shift-IR and Shift-DR
 pullup (tdo);
 
-cpmd_chip dut (
-    .smp_data  (smp_data),
-    .smp_valid (smp_valid),
-    .smp_clk   (smp_clk),
-    .llr_data  (llr_data),
-    .llr_valid (llr_valid),
-    .llr_msb   (llr_msb),
-    .llr_clk   (llr_clk),
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .ring_clk  (ring_clk),
-    .ring_din  (ring_din),
-    .ring_load (ring_load),
-    .ring_dout (ring_dout),
-    .tck       (tck),
-    .tms       (tms),
-    .tdi       (tdi),
-    .trst_n    (trst_n),
-    .tdo       (tdo),
-    .scan_en   (scan_en),
-    .test_mode (test_mode)
-);
-
-// ============================================================================
-// Clocks
-// ============================================================================
-
-initial forever #(CLK_HALF_NS) clk = ~clk;
-
-initial begin : ring_clock
-    #(RING_FIRST_NS);
-    forever begin
-        ring_clk = 1'b1;
-        #(RING_PERIOD_NS / 2.0);
-        ring_clk = 1'b0;
-        #(RING_PERIOD_NS / 2.0);
-    end
-end
-
-initial begin : tap_clock
-    #(TCK_FIRST_NS);
-    forever begin
-        tck = 1'b1;
-        #(TCK_PERIOD_NS / 2.0);
-        tck = 1'b0;
-        #(TCK_PERIOD_NS / 2.0);
-    end
-end
+initial run_clocks();
 
 // ============================================================================
 // Stuck bit
@@ -144,19 +78,7 @@ end
 // Bench state
 // ============================================================================
 
-int          errors       = 0;
-int          items        = 0;
 logic [31:0] shifted      = 32'd0;
-
-task automatic report(input logic passed, input string text);
-    items++;
-    if (passed)
-        $display("PASS  %s", text);
-    else begin
-        errors++;
-        $display("FAIL  %s", text);
-    end
-endtask
 
 function automatic string sram_name(input int i);
     if (i < 8)

@@ -23,58 +23,19 @@ localparam real STROBE_NS    = 35.0;
 // Chip
 // ============================================================================
 
-logic        clk       = 1'b0;
+// Shift mode, resets released
 logic        rst_n     = 1'b1;
-logic        ring_clk  = 1'b0;
-logic        ring_din  = 1'b0;
-logic        ring_load = 1'b0;
-logic        tck       = 1'b0;
-logic        tms       = 1'b1;
-logic        tdi       = 1'b0;
 logic        trst_n    = 1'b1;
 logic        scan_en   = 1'b1;
 logic        test_mode = 1'b1;
-logic        smp_valid = 1'b0;
-logic [15:0] smp_data  = 16'h0000;
 
-wire         smp_clk;
-wire         llr_clk;
-wire  [5:0]  llr_data;
-wire         llr_valid;
-wire         llr_msb;
-wire         ring_dout;
-wire         tdo;
-
-cpmd_chip dut (
-    .smp_data  (smp_data),
-    .smp_valid (smp_valid),
-    .smp_clk   (smp_clk),
-    .llr_data  (llr_data),
-    .llr_valid (llr_valid),
-    .llr_msb   (llr_msb),
-    .llr_clk   (llr_clk),
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .ring_clk  (ring_clk),
-    .ring_din  (ring_din),
-    .ring_load (ring_load),
-    .ring_dout (ring_dout),
-    .tck       (tck),
-    .tms       (tms),
-    .tdi       (tdi),
-    .trst_n    (trst_n),
-    .tdo       (tdo),
-    .scan_en   (scan_en),
-    .test_mode (test_mode)
-);
+`include "cpmd_netlist_bench.svh"
 
 // ============================================================================
 // Bench state
 // ============================================================================
 
 string       map_path;
-int          errors             = 0;
-int          items              = 0;
 
 // Chain map
 int          flops       [CHAINS];
@@ -93,18 +54,8 @@ int          total_cycles       = 0;
 logic [31:0] random_state       = 32'h2545_F491;
 
 // ============================================================================
-// Common tasks
+// Random pattern
 // ============================================================================
-
-task automatic report(input logic passed, input string text);
-    items++;
-    if (passed)
-        $display("PASS  %s", text);
-    else begin
-        errors++;
-        $display("FAIL  %s", text);
-    end
-endtask
 
 function automatic logic random_bit();
     random_state = random_state ^ (random_state << 13);
