@@ -135,28 +135,6 @@ report_worst_slack -min -digits 3
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
-# Buffer repair can string single-fanout buffers into a delay line on one
-# path (21 of them on the forward search's word path in one run). Chains of
-# four and more come out, and the paths are repaired again without buffers.
-proc buffer_chains {} {
-    set names {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match rebuffer* [$inst getName]]} continue
-        set length 1
-        set next $inst
-        while {$length < 4} {
-            set loads [[$next findITerm X] getNet]
-            set sinks [lsearch -all -inline -not [$loads getITerms] [$next findITerm X]]
-            if {[llength $sinks] != 1} break
-            set next [[lindex $sinks 0] getInst]
-            if {![string match rebuffer* [$next getName]]} break
-            incr length
-        }
-        if {$length >= 4} { lappend names [$inst getName] }
-    }
-    return $names
-}
-
 set chains [buffer_chains]
 utl::info FLW 54 "removing [llength $chains] buffers that start chains of four or more"
 if {[llength $chains]} {
@@ -166,7 +144,7 @@ if {[llength $chains]} {
 
 repair_timing -hold  -hold_margin  0.05 -setup_margin 0.0 -repair_tns 100
 
-detailed_placement -max_displacement {100 100}
+legalize
 optimize_mirroring
 check_placement -verbose
 

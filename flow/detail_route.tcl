@@ -46,14 +46,6 @@ if {[llength $clones]} {
 }
 
 # ------------------------------------------------------------------------------
-# Fill cells
-# ------------------------------------------------------------------------------
-
-# Filler only, no decap: decap cells placed here break the Metal1 rules
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 
@@ -73,6 +65,15 @@ if {[check_antennas]} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     detailed_route {*}[lreplace $route_args 1 1 10]
 }
+
+# ------------------------------------------------------------------------------
+# Fill cells
+# ------------------------------------------------------------------------------
+
+# Filler only, no decap: decap cells break the Metal1 rules. They go in after
+# the antenna diodes, which need the free sites beside the gates.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Report

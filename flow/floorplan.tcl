@@ -20,9 +20,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ------------------------------------------------------------------------------
 
-# The core is sized so that the cells, grown by the tree and repair, fill 53%
-# of the area that placement can reach. The notch is the northeast sixth.
-set core_side  1950.0
+# The core is the outline computed at RTL freeze: the cells of the clock tree
+# database, grown by the tree and repair, fill 53% of the area that placement
+# can reach. The notch is the northeast sixth.
+set core_side  1972.0
 set core_space 35.0
 set die_side   [expr {$core_side + 2 * (70.0 + 70.0 + 180.0 + $core_space)}]
 set core_x     [expr {($die_side - $core_side) / 2}]
@@ -96,10 +97,11 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 # about the x axis, so its pin edge is on top. A pair's buses leave through
 # one mouth of its channel, the other facing the core edge. With 60 um
 # channels the global route overflowed there by 41 at pair D, 9 at C, 4 at B
-# and 2 at A, so the channels are widened in proportion.
+# and 2 at A, so the channels are widened in proportion. At 70 um, pair C's
+# west mouth still overflowed by 3 after 30 rounds, so it gets pair D's 80.
 set channel(A) 70.0
 set channel(B) 70.0
-set channel(C) 70.0
+set channel(C) 80.0
 set channel(D) 80.0
 foreach pair {A B C D} {
     set pair_height($pair) [expr {2 * $bank_height + $channel($pair)}]

@@ -15,35 +15,79 @@ set_propagated_clock [all_clocks]
 # With half of Metal3 in reserve, the west mouth of pair C's channel still
 # overflowed by 2 after 50 rounds. A region adjustment only adds to the
 # layer's own, so the whole layer keeps 40% in reserve instead. That left 3
-# after 30 rounds, at the same mouth, and more rounds changed nothing, so
-# the stage stops after 10 and leaves the rest to the detailed route.
+# after 30 rounds at the same mouth (run route-1); the channel is now 80 um
+# wide there.
 set_global_routing_layer_adjustment Metal3 0.40
+
+# Overflow is counted from the router's own markers, so that the stage saves
+# its database and the report names what is left for the detailed route
+proc route_overflow {markers} {
+    set overflow 0
+    if {[file exists $markers]} {
+        set handle [open $markers]
+        while {[gets $handle line] >= 0} {
+            if {[regexp {overflow:(\d+)} $line -> count]} { incr overflow $count }
+        }
+        close $handle
+    }
+    return $overflow
+}
 
 set markers $build_dir/reports/congestion_markers_global_route.rpt
 file delete $markers
 pin_access
-global_route -congestion_iterations 10 -verbose -congestion_report_file $markers -allow_congestion
+global_route -congestion_iterations 30 -verbose -congestion_report_file $markers -allow_congestion
+set overflow_first [route_overflow $markers]
+utl::info FLW 60 "global route overflow $overflow_first before repair"
 
-# Overflow is counted from the router's own markers, so that the stage saves
-# its database and the report names what is left for the detailed route
-set overflow 0
-if {[file exists $markers]} {
-    set handle [open $markers]
-    while {[gets $handle line] >= 0} {
-        if {[regexp {overflow:(\d+)} $line -> count]} { incr overflow $count }
-    }
-    close $handle
+# ------------------------------------------------------------------------------
+# Repair on the routed wires
+# ------------------------------------------------------------------------------
+
+# The wires of the global route are longer than the placement estimate where
+# they go round the banks: at global route the reset tree's buffers saw 1.4 ns
+# slews and a forward search path -2.3 ns (run route-1, slow corner alone).
+# Slew and capacitance are repaired first, then setup and hold, each with its
+# cells legalised and its changed nets routed again.
+hold_clock_mux 1
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+
+proc reroute_changed {markers} {
+    global_route -start_incremental
+    legalize
+    file delete $markers
+    global_route -end_incremental -congestion_report_file $markers
+    estimate_parasitics -global_routing
 }
+
+repair_design -slew_margin 10 -cap_margin 10
+reroute_changed $markers
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+set chains [buffer_chains]
+utl::info FLW 62 "removing [llength $chains] buffers that start chains of four or more"
+if {[llength $chains]} {
+    remove_buffers {*}$chains
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+}
+reroute_changed $markers
+
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
+reroute_changed $markers
+
+set overflow [route_overflow $markers]
 set report [open $build_dir/reports/global_route.rpt w]
 puts $report "global route overflow $overflow"
+puts $report "global route overflow before repair $overflow_first"
 close $report
-utl::info FLW 60 "global route overflow $overflow"
+utl::info FLW 63 "global route overflow $overflow after repair"
 
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

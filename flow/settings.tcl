@@ -89,6 +89,43 @@ proc notch_box {} {
 }
 
 # ------------------------------------------------------------------------------
+# Legalisation
+# ------------------------------------------------------------------------------
+
+# The placer and repair leave a few cells on the notch, whose center is far
+# from any row: they go to its nearest edge before each legalisation
+proc clear_notch {} {
+    set block [ord::get_db_block]
+    lassign [notch_box] notch_x notch_y notch_ux notch_uy
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst isPad]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] <= $notch_x || [$box yMax] <= $notch_y} continue
+        set to_west  [expr {[$box xMax] - $notch_x}]
+        set to_south [expr {[$box yMax] - $notch_y}]
+        if {$to_west < $to_south} {
+            $inst setLocation [expr {$notch_x - [$box getDX]}] [$box yMin]
+        } else {
+            $inst setLocation [$box xMin] [expr {$notch_y - [$box getDY]}]
+        }
+        incr moved
+    }
+    utl::info FLW 40 "moved $moved cells off the notch"
+}
+
+# Repair after the tree put three wire buffers out of reach of a 100 um
+# legalisation. Those that stay out of reach get a second, wider pass, and
+# the log names them.
+proc legalize {} {
+    clear_notch
+    if {[catch {detailed_placement -max_displacement {100 100}} message]} {
+        utl::warn FLW 41 "legalisation within 100 um failed ($message), retrying within 500 um"
+        detailed_placement -max_displacement {500 500}
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Routing and parasitics
 # ------------------------------------------------------------------------------
 
@@ -103,6 +140,27 @@ proc routing_setup {} {
     set_global_routing_layer_adjustment Metal3 0.50
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.15
+    sram_metal4_keepout
+}
+
+# An SRAM's supply pins stand upright on Metal4 across its whole height, with
+# gaps between them that the global route counted as capacity. Nets from pair
+# D's channel to pair A were routed down through bank 6 there, and the
+# detailed route left 311 Metal4 shorts with VDD and VSS along its pins after
+# 20 rounds (run route-1). The global route now keeps Metal4 off every SRAM,
+# so signal wires cross the macros on Metal5 only, between the straps.
+proc sram_metal4_keepout {} {
+    set block [ord::get_db_block]
+    if {$block eq "NULL"} return
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment \
+            [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                  [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \
+            -layer Metal4 -adjustment 1.0
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -130,6 +188,29 @@ proc load_stage {stage} {
 proc hold_clock_mux {hold} {
     set net [get_nets -of_objects [get_pins u_core.u_clock_gen.u_div_mux.u_cell/X]]
     if {$hold} { set_dont_touch $net } else { unset_dont_touch $net }
+}
+
+# Buffer repair can string single-fanout buffers into a delay line on one
+# path (21 of them on the forward search's word path in one run). The first
+# buffer of every chain of four and more is named, so that the chains come
+# out and the paths are repaired again without buffers.
+proc buffer_chains {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set length 1
+        set next $inst
+        while {$length < 4} {
+            set loads [[$next findITerm X] getNet]
+            set sinks [lsearch -all -inline -not [$loads getITerms] [$next findITerm X]]
+            if {[llength $sinks] != 1} break
+            set next [[lindex $sinks 0] getInst]
+            if {![string match rebuffer* [$next getName]]} break
+            incr length
+        }
+        if {$length >= 4} { lappend names [$inst getName] }
+    }
+    return $names
 }
 
 proc save_stage {stage} {
