@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
     if {[string match clone_*u_div_mux.u_cell [$inst getName]]} { lappend clones $inst }
 }
 if {[llength $clones]} {
+    hold_clock_mux 0
     global_route -start_incremental
     foreach clone $clones {
         set clone_net [[$clone findITerm X] getNet]
@@ -43,6 +44,7 @@ if {[llength $clones]} {
         odb::dbNet_destroy $clone_net
     }
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_markers_merge.rpt
+    hold_clock_mux 1
 }
 
 # ------------------------------------------------------------------------------
