@@ -54,8 +54,8 @@ set_output_delay -clock tck -min 0.0  [get_ports tdo]
 # 2.8 ns of tree latency, a relation that the test program never uses.
 set_input_delay 0.0 [get_ports {rst_n trst_n}]
 
-# The resets still reach every flop within one tester period
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
+# The resets still reach every flop within one core cycle
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 
 # No clock edge is near a reset change, so no hold relation exists
 set_false_path -hold -from [get_ports {rst_n trst_n}]
@@ -73,13 +73,13 @@ set ring_receivers [get_pins {u_core.u_ring.u_request_sync.first_stage*/D u_core
 set tap_receivers  [get_pins {u_core.u_tap.u_request_sync.first_stage*/D}]
 
 # The ring's configuration bus is held while a synchronized toggle qualifies it
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_receivers
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_receivers
 
 # A synchronizer and a qualified register take their input at any phase
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_receivers
 
 # The BIST start request leaves the TAP through a synchronizer
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks tck] -to $tap_receivers
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks tck] -to $tap_receivers
 
 # A synchronizer takes its input at any phase
 set_false_path -hold -from [get_clocks tck] -to $tap_receivers
