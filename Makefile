@@ -254,8 +254,9 @@ check-floorplan: $(BUILD)/scan_stitch.odb
 	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl | grep -E "^(PASS|FAIL)|check_floorplan"; \
 	    exit $${PIPESTATUS[0]}
 
-# The check must fail on a database with a rotated bank, a cell on the notch
-# and a cut chain, and name each fault
+# The check must fail on a database with a rotated bank, a cell on the notch,
+# a cut chain and a signal wire on TopMetal1 across the notch, and name each
+# fault
 check-floorplan-bad: $(BUILD)/scan_stitch.odb
 	DB=$(BUILD)/scan_stitch.odb BAD=$(BUILD)/floorplan_bad.odb \
 	    openroad -no_init -exit -threads 1 tests/cases/floorplan_bad/mutate.tcl > $(BUILD)/logs/floorplan_bad.log
@@ -263,7 +264,7 @@ check-floorplan-bad: $(BUILD)/scan_stitch.odb
 	    > $(BUILD)/reports/check_floorplan_bad.rpt; \
 	    status=$$?; grep -E "^(PASS|FAIL)|check_floorplan" $(BUILD)/reports/check_floorplan_bad.rpt; \
 	    [ $$status -ne 0 ] || { echo "check_floorplan passed a bad database"; exit 1; }
-	@for name in macro_placement notch_cells scan_chains; do \
+	@for name in macro_placement notch_cells scan_chains notch_wires routing_layers; do \
 	    grep -q "^FAIL  $$name" $(BUILD)/reports/check_floorplan_bad.rpt \
 	        || { echo "check_floorplan missed the fault in $$name"; exit 1; }; \
 	done

@@ -110,6 +110,7 @@ check utilization {
     set cell_area 0.0
     foreach inst $cells {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
     set percent [expr {100.0 * $cell_area / $reachable}]
@@ -146,6 +147,25 @@ check notch_blockages {
         "placement blockage [expr {$covered ? "present" : "missing"}], routing blockages missing on {$missing}"
 }
 
+# Layer and box of each routed segment of a net, vias left out
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set shapes   {}
+    set iterator [odb::dbWirePathItr]
+    set path     [odb::dbWirePath]
+    set item     [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $item]} {
+            set shape [odb::dbWirePathShape_shape_get $item]
+            if {[$shape isVia]} continue
+            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
 check notch_wires {
     set found {}
     foreach net [$block getNets] {
@@ -158,12 +178,9 @@ check notch_wires {
                 if {[overlaps [corners_of $shape] $notch]} { lappend found "[$net getName]/$layer" }
             }
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL" && !$supply} {
-            foreach shape [$wire getShapes] {
-                if {![$shape isVia] && [overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $notch]} {
-                    lappend found [$net getName]
-                }
+        if {!$supply} {
+            foreach shape [wire_shapes $net] {
+                if {[overlaps [lrange $shape 1 4] $notch]} { lappend found [$net getName] }
             }
         }
     }
@@ -306,10 +323,9 @@ check routing_layers {
                 if {$layer ni $allowed} { lappend problems "[$net getName] on $layer"; break }
             }
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL" && !$supply} {
-            foreach shape [$wire getShapes] {
-                if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} { lappend problems "[$net getName] above [lindex $signal_layers end]"; break }
+        if {!$supply} {
+            foreach shape [wire_shapes $net] {
+                if {[lindex $shape 0] ni $signal_layers} { lappend problems "[$net getName] above [lindex $signal_layers end]"; break }
             }
         }
     }

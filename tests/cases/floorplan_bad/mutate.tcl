@@ -1,5 +1,5 @@
 # ==============================================================================
-# mutate.tcl  -  placed database with three floorplan faults
+# mutate.tcl  -  placed database with four floorplan faults
 # ==============================================================================
 
 read_db $::env(DB)
@@ -20,5 +20,16 @@ $flop setLocation [expr {[$core xMin] + [$core dx] * 3 / 4}] [expr {[$core yMin]
 foreach iterm [[[[$block findInst u_pad_smp_data_3] findITerm p2c] getNet] getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} { $iterm disconnect }
 }
+
+# One signal net routed on TopMetal1 across the notch
+set net [[[$block findInst u_pad_smp_data_3] findITerm p2c] getNet]
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+set y [expr {[$core yMin] + [$core dy] * 5 / 6}]
+$encoder begin $wire
+$encoder newPath [[ord::get_db_tech] findLayer TopMetal1] ROUTED
+$encoder addPoint [expr {[$core xMin] + [$core dx] * 5 / 8}] $y
+$encoder addPoint [expr {[$core xMin] + [$core dx] * 7 / 8}] $y
+$encoder end
 
 write_db $::env(BAD)
