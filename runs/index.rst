@@ -73,12 +73,21 @@ session with both corners loaded, the row says so.
      - 388 router markers after 16 rounds
      - 1,170,928 (54.9%) after the tree
      - ``route_1.rst``
+   * - route-2
+     - final database, GDS and hand-off views
+     - global route -1.080 (func, slow alone)
+     - global route -15.0 (func, slow alone)
+     - global route -0.297 (func, fast alone)
+     - 0 after 30 rounds, 0 after repair
+     - 0 router markers after 5 rounds, 17 antenna nets
+     - 2,013,772 with SRAMs after the route
+     - ``route_2.rst``
 
 2. Other Records
 ================
 
-``logic_1.rst`` records sign-off's netlist checks run ahead of the route on
-the clock tree database (run logic-1). ``early_1.rst`` records the early sign-off on the placed design (run
+``logic_1.rst`` and ``logic_2.rst`` record sign-off's netlist checks run
+ahead of the route on the clock tree databases (runs logic-1 and logic-2). ``early_1.rst`` records the early sign-off on the placed design (run
 early-1), ``function_1.rst`` the sign-off function checks on the RTL (run
 function-1), ``lanes.rst`` the cell count against the lane count, and
 ``model_quality.rst`` the LLR quality of the bit-accurate model.

@@ -9,13 +9,15 @@ windowed backward pass give two 6-bit max-log LLRs per symbol at one symbol
 per 32 core cycles (4.17 Msym/s at 133 MHz). The chip is built in IHP SG13G2
 as one flat level, `cpmd_chip`, with ten SRAMs and a ring of 58 pads.
 
-![chip after the clock tree](runs/layout_placed.png)
+![routed chip](runs/layout_routed.png)
 
-The picture shows the clock tree database of run place-3. The design is **not signed off**. The table below gives the targets against
-the measured results; every figure names the run that made it. The layout
-figures come from commit 97a7f37 and the runs it names (place-3, logic-1,
-route-1), the function figures from commit 908d16b; all are recorded in
-`runs/`.
+The picture shows the final database of run route-2. The design is **not
+signed off**. The table below gives the targets against the measured
+results, and every figure names the run that made it. The layout figures
+come from commit e8b1889 and the runs it names (route-2, signoff-1,
+logic-2), the function figures from commit 908d16b. All are recorded in
+`runs/`. Run signoff-1 is the whole `signoff run signoff/cpmd_chip.toml
+--record` on the final database and GDS of run route-2.
 
 **RTL freeze**: the RTL is frozen at commit a086d7f. Every later RTL change
 needs a reason from a report, a review or a failing test.
@@ -24,20 +26,26 @@ needs a reason from a report, a review or a failing test.
 |---|---|---|---|
 | Throughput | 32 cycles per symbol | 32 | function-1 (bench workload) |
 | Latency, sample to LLR | at most 400 symbol periods | 279 (largest over all runs) | function-1 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 8 runs pass, 98.66% lines, 97.55% branches, 27 of 30 and 18 of 20 | bench and sign-off function checks at commit 908d16b |
-| Standard cells (LANES = 4) | about 32,000 (estimate) | 47,551 generic, 54,981 after ORFS synthesis | lanes, place-1 |
-| Gate-level bench from random starts | every run passes | 4 runs fail from one of three starts on the layout's netlist (fixed in the RTL since) | logic-1 |
-| Equivalence, structure, crossings | proved, clean, every crossing listed | all pass on the clock tree netlist | logic-1 |
-| Setup, func, slow, after the clock tree | WNS 0 | -0.103 ns (functional), -0.410 ns on a shift-only path | place-3 |
-| Hold after the clock tree | WNS 0 | +0.053 ns (flow, both corners) | place-3 |
-| Utilization of the reachable core | 53% | 54.9% after the clock tree | place-3 (scripts/measure.tcl) |
-| Global-route overflow | none | 3 after 30 rounds, 211 after 10, at pair C's west mouth | place-3, route-1 |
-| Detailed route | no violation | 388 after 16 rounds, mostly Metal4 shorts with the supplies over bank 6; the stage did not end | route-1 |
-| Scan | 8 chains within one flop, lockup at every change of clock or edge | 4 x 1,077 and 4 x 1,076 flops, 24 lockups, shift lengths 1,076 to 1,078 at the pins, flushed in simulation | place-3 |
-| Static drop at BIST activity (estimate) | 2% per rail | 0.46% VDD, 0.32% VSS | place-3 (scripts/measure.tcl) |
-| Outline at RTL freeze (53%) | from the cell area | core 1,972 um, die 2,682 um square (7,193,100 um2) | place-3, specification 10.5 |
-| Routed timing in every mode, DRC, LVS, IR drop at full rate | clean, 1.6% drop | not reached in this pass | |
-
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 8 runs pass, 98.66% lines, 97.55% branches, 27 of 30 and 18 of 20 | bench and sign-off function checks at commit 908d16b; pass again in signoff-1 |
+| Standard cells (LANES = 4) | about 32,000 (estimate) | 47,551 generic, 54,981 after ORFS synthesis, 70,654 in the final layout | lanes, place-1, route-2 (scripts/measure.tcl) |
+| Gate-level bench from random starts | every run passes | all 8 runs pass on both netlists from three random starts and all ones | signoff-1 |
+| Equivalence, RTL match, structure, crossings | proved, clean, every crossing listed | all pass on the final netlist | signoff-1 |
+| Setup, every mode and corner | WNS 0 | func at the slow corner -1.486 ns at 212 endpoints (TNS -64.8 ns); recovery -0.329 ns at 27 flops | signoff-1 |
+| Hold, every mode and corner | WNS 0 | -0.036 ns at 2 scan data pins in func; -0.577 ns behind one lockup latch in shift and capture | signoff-1 |
+| Slew, capacitance, fanout | within Liberty and the SDC | 74 slew, 49 capacitance and 1 fanout miss at the slow corner | signoff-1 |
+| Clock pin slew at the typical corner | 150 ps | 212 ps at 11 of 8,636 pins (ring_clk) | signoff-1 |
+| Utilization of the reachable core | 53% | 54.0% in the final layout | route-2 (scripts/measure.tcl) |
+| Global-route overflow | none | 0 after 30 rounds, 0 after repair | route-2 |
+| Detailed route | no violation | 0 router markers after 5 rounds, 0 after the antenna round | route-2 |
+| Antenna | no violation | 17 nets after one repair round of 570 diodes | route-2, signoff-1 |
+| Routing, grid, placement, macros | clean | all pass but the ports on the bond pads' TopMetal2, a tool item | signoff-1 |
+| LVS | every pin on its net | passes | signoff-1 |
+| DRC | clean | see `signoff/pending` | signoff-1 |
+| Power and static drop at full rate | 1.6% drop | both pass | signoff-1 |
+| Scan | 8 chains within one flop, lockup at every change of clock or edge | 5 x 1,077 and 3 x 1,076 flops, 23 lockups, flushed through all 8 chains in simulation of the final netlist | route-2 (scripts/netlist_sim.sh) |
+| BIST through the TAP | every SRAM passes, a stuck bit fails | all 10 pass, the stuck bit in SRAM 3 fails it alone, on the final netlist | route-2 (scripts/netlist_sim.sh) |
+| Static drop at BIST activity (estimate) | 2% per rail | 0.82% VDD, 0.88% VSS | route-2 (scripts/measure.tcl) |
+| Outline at RTL freeze (53%) | from the cell area | core 1,972 um, die 2,682 um square (7,193,100 um2), built in run route-2 | place-3, specification 10.5 |
 
 ## Status
 
@@ -45,21 +53,21 @@ Closed: the specification and interface (`doc/`), the bit-accurate model
 and its LLR quality (`runs/model_quality.rst`), the whole RTL at full size
 with LANES = 4 chosen from the cell counts (`runs/lanes.rst`), the
 self-checking bench with eight runs that pass sign-off's bench, coverage and
-mutant checks, the four mode constraints that pass `signoff run --early`,
-and the flow from synthesis through placement, clock trees and global route
-on the designed floorplan with eight stitched scan chains. The project's own
-netlist checks (scan shift through every chain, BIST through the TAP with a
-stuck-bit case, four-state reset) pass on the placed netlist, and the layout
-measurements pass on the clock tree database.
+mutant checks, the four mode constraints, and the whole flow from synthesis
+to a routed, filled and sealed GDS with the hand-off views. The detailed
+route ends clean, and sign-off's netlist, grid, placement, macro, power,
+drop and LVS checks pass on it (run signoff-1). The project's netlist
+checks (scan shift through every chain, BIST through the TAP with a
+stuck-bit case, four-state reset) and the layout measurements pass on the
+final netlist and database.
 
-Open: the detailed route did not end in this pass (388 violations after 16
-rounds, Metal4 shorts with the supplies around bank 6), so no routed
-database, GDS or whole sign-off run exists yet; the global route still
-overflows at pair C's west mouth; the layout of this pass is of the RTL
-before the random-start fix of commit a086d7f and is rebuilt from the frozen
-RTL next; the window-end weakness of slot 127 stands as a known limitation;
-the cell count is 49% above the plan's estimate. `signoff/pending` lists
-every check that waits, the project's own scripts included.
+Open, each in `signoff/pending` with its figure: setup, recovery and hold in
+run signoff-1, mostly func at the slow corner; slew, capacitance and fanout;
+the clock pin slew of ring_clk; 17 antenna nets; the DRC result; the ports
+on the bond pads, which sign-off counts as nets above Metal5 (a tool item,
+with the project's routing layer check standing in); utilization 54.0%
+against 53%. The window-end weakness of slot 127 stands as a known
+limitation, and the cell count is well above the plan's estimate.
 
 ## Layout of the repository
 
