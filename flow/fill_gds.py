@@ -66,16 +66,19 @@ gatpoly_fill  = 4.15
 activ_enclose = 0.2
 
 # Metal fill: one pass of large squares, then smaller pieces in what is left.
-# The large squares cover about half of open ground, which keeps Metal3 to
-# Metal5 below the 60% global maximum with the pad ring's own metal. Metal1
-# carries no signal wire, so it takes the closer spacing, and its pieces run
-# along the middle of each row, between the rails, over filler cells.
+# The large squares cover about half of open ground, which keeps Metal5
+# below the 60% global maximum with the pad ring's own metal. Metal1 carries
+# no signal wire, so it takes the closer spacing, and its pieces run along
+# the middle of each row, between the rails, over filler cells. With Metal5's
+# fill, Metal2 ended at 31.5% global (35% minimum) and 24 windows of Metal2
+# to Metal4 below 25% over the routed logic, so those three take pieces at
+# the filler minimum of 1 um, spaced 0.5 um, closer to the wires.
 #   layer       number  space  large  pitch  piece        pitch  on rows
 metal_fill = [
     ("Metal1",    8,     0.5,   2.8,   4.0,   (1.2, 1.6),  1.8,   True),
-    ("Metal2",    10,    0.8,   2.8,   4.0,   (1.2, 1.2),  2.0,   False),
-    ("Metal3",    30,    0.8,   2.8,   4.0,   (1.2, 1.2),  2.0,   False),
-    ("Metal4",    50,    0.8,   2.8,   4.0,   (1.2, 1.2),  2.0,   False),
+    ("Metal2",    10,    0.5,   2.8,   3.3,   (1.0, 1.0),  1.5,   False),
+    ("Metal3",    30,    0.5,   2.8,   3.3,   (1.0, 1.0),  1.5,   False),
+    ("Metal4",    50,    0.5,   2.8,   3.3,   (1.0, 1.0),  1.5,   False),
     ("Metal5",    67,    0.8,   2.8,   4.0,   (1.2, 1.2),  2.0,   False),
     ("TopMetal1", 126,   3.5,   6.0,   9.5,   None,        None,  False),
     ("TopMetal2", 134,   3.5,   6.0,   9.5,   None,        None,  False),
