@@ -86,8 +86,10 @@ session with both corners loaded, the row says so.
 2. Other Records
 ================
 
-``logic_1.rst`` and ``logic_2.rst`` record sign-off's netlist checks run
-ahead of the route on the clock tree databases (runs logic-1 and logic-2). ``early_1.rst`` records the early sign-off on the placed design (run
-early-1), ``function_1.rst`` the sign-off function checks on the RTL (run
-function-1), ``lanes.rst`` the cell count against the lane count, and
-``model_quality.rst`` the LLR quality of the bit-accurate model.
+``signoff_1.rst`` records the first whole sign-off run on the routed chip
+(run signoff-1). ``logic_1.rst`` and ``logic_2.rst`` record sign-off's
+netlist checks run ahead of the route on the clock tree databases (runs
+logic-1 and logic-2). ``early_1.rst`` records the early sign-off on the
+placed design (run early-1), ``function_1.rst`` the sign-off function checks
+on the RTL (run function-1), ``lanes.rst`` the cell count against the lane
+count, and ``model_quality.rst`` the LLR quality of the bit-accurate model.
