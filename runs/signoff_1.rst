@@ -84,8 +84,25 @@ The electrical misses at the slow corner are 74 pins over the slew limit
 10.25 pF against the 10 pF board limit) and the root buffer of the ``tck``
 tree with a fanout of 16.
 
-4. Open
-=======
+4. Design Rules
+===============
+
+The run checks the GDS in the kit's density deck and six rule decks in
+parallel. The density deck and four rule decks ended after 16 to 27
+minutes. The density deck found Metal2 at 31.5% global against its 35%
+minimum and 24 windows of 800 um where Metal2, Metal3 or Metal4 with fill
+stayed under 25%, all over the routed logic. The four rule decks found
+nothing. The main rule deck and the latch-up deck had not ended after 100
+minutes when this pass closed, so the run wrote no verdict and no line to
+``runs/signoff.csv``.
+
+Commit ``bc6f4a7`` fills Metal2 to Metal4 more densely. On that GDS a run of
+``--only drc`` (run drc-2) ended its density deck and two rule decks before
+this pass closed: Metal2 is at 41.4% global, 9 windows of Metal2 and Metal3
+stay between 20.8% and 24.7%, and the two rule decks found nothing.
+
+5. Open
+========
 
 Every miss stands in ``signoff/pending``. The timing and electrical misses
 need repair on the extracted wires of the routed database, the antennas a
