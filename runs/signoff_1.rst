@@ -87,19 +87,26 @@ tree with a fanout of 16.
 4. Design Rules
 ===============
 
-The run checks the GDS in the kit's density deck and six rule decks in
-parallel. The density deck and four rule decks ended after 16 to 27
-minutes. The density deck found Metal2 at 31.5% global against its 35%
-minimum and 24 windows of 800 um where Metal2, Metal3 or Metal4 with fill
-stayed under 25%, all over the routed logic. The four rule decks found
-nothing. The main rule deck and the latch-up deck had not ended after 100
-minutes when this pass closed, so the run wrote no verdict and no line to
-``runs/signoff.csv``.
+The run checks the GDS in the kit's decks in parallel. The front-end and
+well decks and four further rule decks found nothing. The back-end deck
+found 731 markers of one recommended rule, the pad exit length: where each
+bond pad meets its pad cell, Metal2 to TopMetal2 leave over 4 um against
+the recommended 7 um::
+
+    6.9. Pad.fR_M2 : Min. recommended M2 exit length is 7.0 um
+    polygon: (1310.67,143;1310.67,147;1341.765,147;1341.765,143)
+
+The density deck found Metal2 at 31.5% global against its 35% minimum and
+24 windows of 800 um where Metal2, Metal3 or Metal4 with fill stayed under
+25%, all over the routed logic. The main rule deck and the latch-up deck
+had not ended after 110 minutes when this pass closed, so the run wrote no
+verdict and no line to ``runs/signoff.csv``.
 
 Commit ``bc6f4a7`` fills Metal2 to Metal4 more densely. On that GDS a run of
-``--only drc`` (run drc-2) ended its density deck and two rule decks before
-this pass closed: Metal2 is at 41.4% global, 9 windows of Metal2 and Metal3
-stay between 20.8% and 24.7%, and the two rule decks found nothing.
+``--only drc`` (run drc-2) had ended all but three of its decks when this
+pass closed: Metal2 is at 41.4% global, 9 windows of Metal2 and Metal3
+stay between 20.8% and 24.7%, and the front-end, well and four rule decks
+found nothing.
 
 5. Open
 ========

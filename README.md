@@ -41,7 +41,7 @@ needs a reason from a report, a review or a failing test.
 | Antenna | no violation | 17 nets after one repair round of 570 diodes | route-2, signoff-1 |
 | Routing, grid, placement, macros | clean | all pass but the ports on the bond pads' TopMetal2, a tool item | signoff-1 |
 | LVS | every pin on its net | passes | signoff-1 |
-| DRC | clean | density: 9 windows of Metal2 and Metal3 at 20.8% to 24.7% against 25% after refill (drc-2); four of six rule decks clean, two not ended | signoff-1, drc-2 |
+| DRC | clean | 731 pad exits of 4 um against the recommended 7 um; density 9 windows of Metal2 and Metal3 at 20.8% to 24.7% against 25% after refill (drc-2); the main and latch-up decks not ended | signoff-1, drc-2 |
 | Power and static drop at full rate | 1.6% drop | both pass | signoff-1 |
 | Scan | 8 chains within one flop, lockup at every change of clock or edge | 5 x 1,077 and 3 x 1,076 flops, 23 lockups, flushed through all 8 chains in simulation of the final netlist | route-2 (scripts/netlist_sim.sh) |
 | BIST through the TAP | every SRAM passes, a stuck bit fails | all 10 pass, the stuck bit in SRAM 3 fails it alone, on the final netlist | route-2 (scripts/netlist_sim.sh) |
@@ -64,8 +64,8 @@ final netlist and database.
 
 Open, each in `signoff/pending` with its figure: setup, recovery and hold in
 run signoff-1, mostly func at the slow corner; slew, capacitance and fanout;
-the clock pin slew of ring_clk; 17 antenna nets; 9 density windows and two
-DRC decks that had not ended; no line in `runs/signoff.csv` yet; the ports
+the clock pin slew of ring_clk; 17 antenna nets; 731 pad exits under the
+recommended length, 9 density windows and two DRC decks that had not ended; no line in `runs/signoff.csv` yet; the ports
 on the bond pads, which sign-off counts as nets above Metal5 (a tool item,
 with the project's routing layer check standing in); utilization 54.0%
 against 53%. The window-end weakness of slot 127 stands as a known
