@@ -11,6 +11,11 @@ synth = "build/flow/results/1_2_yosys.v"
 odb   = "build/flow/final/cpmd_chip.odb"
 gds   = "build/flow/final/cpmd_chip.gds"
 
+# The extra rule decks are left out, as at a release of over 10,000 cells.
+# On one thread the maximal deck had not ended after two hours at this size.
+[decks]
+extra_rules = false
+
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
