@@ -69,20 +69,24 @@ activ_enclose = 0.2
 # The large squares cover about half of open ground, which keeps Metal5
 # below the 60% global maximum with the pad ring's own metal. Metal1 carries
 # no signal wire, so it takes the closer spacing, and its pieces run along
-# the middle of each row, between the rails, over filler cells. With Metal5's
-# fill, Metal2 ended at 31.5% global (35% minimum) and 24 windows of Metal2
-# to Metal4 below 25% over the routed logic, so those three take pieces at
-# the filler minimum of 1 um, spaced 0.5 um, closer to the wires.
-#   layer       number  space  large  pitch  piece        pitch  on rows
+# the middle of each row, between the rails, over filler cells. Square 1 um
+# pieces on a fixed grid left Metal2 and Metal3 at 20.8% and 22.8% over the
+# routed logic (25% minimum), so those two cut what is left into rectangles
+# of 1 to 4 um, long along their wires and 0.45 um from them, for 31.2% and
+# 36.2%. Metal4 keeps the squares (28.3%), as strips would take it to 59.6%
+# global (60% maximum).
+#   layer       number  space  large  pitch  piece        pitch  on rows  strips
 metal_fill = [
-    ("Metal1",    8,     0.5,   2.8,   4.0,   (1.2, 1.6),  1.8,   True),
-    ("Metal2",    10,    0.5,   2.8,   3.3,   (1.0, 1.0),  1.5,   False),
-    ("Metal3",    30,    0.5,   2.8,   3.3,   (1.0, 1.0),  1.5,   False),
-    ("Metal4",    50,    0.5,   2.8,   3.3,   (1.0, 1.0),  1.5,   False),
-    ("Metal5",    67,    0.8,   2.8,   4.0,   (1.2, 1.2),  2.0,   False),
-    ("TopMetal1", 126,   3.5,   6.0,   9.5,   None,        None,  False),
-    ("TopMetal2", 134,   3.5,   6.0,   9.5,   None,        None,  False),
+    ("Metal1",    8,     0.5,   2.8,   4.0,   (1.2, 1.6),  1.8,   True,    None),
+    ("Metal2",    10,    0.45,  2.8,   3.3,   None,        None,  False,   "vertical"),
+    ("Metal3",    30,    0.45,  2.8,   3.3,   None,        None,  False,   "horizontal"),
+    ("Metal4",    50,    0.5,   2.8,   3.3,   (1.0, 1.0),  1.5,   False,   None),
+    ("Metal5",    67,    0.8,   2.8,   4.0,   (1.2, 1.2),  2.0,   False,   None),
+    ("TopMetal1", 126,   3.5,   6.0,   9.5,   None,        None,  False,   None),
+    ("TopMetal2", 134,   3.5,   6.0,   9.5,   None,        None,  False,   None),
 ]
+strip_length    = 4.0
+strip_width     = (1.0, 4.0)
 filler_datatype = 22
 nofill_datatype = 23
 slit_datatype   = 24
@@ -219,6 +223,55 @@ def place(cell, region, box, pitch, origin=db.Point(0, 0), remaining=None, margi
     return count, count * box.area() * dbu * dbu / 1e6
 
 
+def lines(pitch, width, vertical):
+    """Lines of the given width across the fill area, vertical or horizontal."""
+    frame = fill_area.bbox()
+    result = db.Region()
+    if vertical:
+        for x in range(frame.left // pitch * pitch, frame.right, pitch):
+            result.insert(db.Box(x, frame.bottom, x + width, frame.top))
+    else:
+        for y in range(frame.bottom // pitch * pitch, frame.top, pitch):
+            result.insert(db.Box(frame.left, y, frame.right, y + width))
+    return result
+
+
+def strips(region, space, vertical):
+    """Rectangles of the filler sizes in region, long along the wires."""
+    # One unit short of half the width, so that pieces of exactly 1 um stay
+    half  = um(strip_width[0] / 2) - 1
+    space = um(space)
+    wide  = um(strip_width[1]) + 1
+    large = fill_area.bbox().width() + fill_area.bbox().height()
+
+    def opened(shapes):
+        return shapes.sized(-half).sized(half)
+
+    pieces = opened(region - lines(um(strip_length) + space, space, not vertical))
+    broad  = pieces.with_bbox_max(wide, large, False)
+    pieces = (pieces - broad) + opened(broad - lines(wide - 1 + space, space, vertical))
+
+    # A step in a 1 um piece breaks the width rule at its corner, so pieces
+    # with steps are cut into bands across the wires, each shortened by half
+    # the space.
+    rectangles = pieces.rectangles()
+    if vertical:
+        bands = pieces.non_rectangles().decompose_trapezoids_to_region(db.Polygon.TD_simple)
+    else:
+        turn  = db.Trans(1, False, 0, 0)
+        bands = pieces.non_rectangles().transformed(turn).decompose_trapezoids_to_region(
+            db.Polygon.TD_simple).transformed(turn.inverted())
+    bands.merged_semantics = False
+    bands = bands.sized(0, -(space // 2), 2) if vertical else bands.sized(-(space // 2), 0, 2)
+    bands.merged_semantics = True
+    pieces = rectangles + bands.with_bbox_min(um(strip_width[0]), large, False)
+
+    # Where two wires stand corner to corner, the opening takes out the neck
+    # between them and can leave its two sides closer than the filler space.
+    close = pieces.space_check(space, False, db.Metrics.Euclidian).polygons(1)
+    return pieces.not_interacting(close)
+
+
 # ------------------------------------------------------------------------------
 # Active and GatPoly fill
 # ------------------------------------------------------------------------------
@@ -243,7 +296,7 @@ report(f"Activ and GatPoly: {count} squares, {added:.3f} mm2 of GatPoly in {mm2(
 # Metal fill
 # ------------------------------------------------------------------------------
 
-for name, number, space, large_side, large_pitch, piece, piece_pitch, on_rows in metal_fill:
+for name, number, space, large_side, large_pitch, piece, piece_pitch, on_rows, direction in metal_fill:
     keep = blocked[name].sized(um(space + overhang))
     for datatype in (nofill_datatype, slit_datatype):
         keep += db.Region(top.begin_shapes_rec(layout.layer(number, datatype)))
@@ -254,7 +307,7 @@ for name, number, space, large_side, large_pitch, piece, piece_pitch, on_rows in
     side = um(large_side)
     square = db.Box(0, 0, side, side)
     large_cell = fill_cell(f"fill_{name.lower()}_large", [((number, filler_datatype), square)])
-    remaining = db.Region() if piece else None
+    remaining = db.Region() if piece or direction else None
     margin = um(large_pitch - large_side)
     count, added = place(large_cell, area, square, (um(large_pitch),) * 2, db.Point(0, 0), remaining, margin)
 
@@ -269,6 +322,12 @@ for name, number, space, large_side, large_pitch, piece, piece_pitch, on_rows in
             pitch, origin = (um(piece_pitch),) * 2, db.Point(0, 0)
         more, extra = place(small_cell, remaining, small, pitch, origin)
         count, added = count + more, added + extra
+    if direction:
+        pieces = strips(remaining, space, direction == "vertical")
+        strip_cell = layout.create_cell(f"fill_{name.lower()}_strips")
+        strip_cell.shapes(layout.layer(number, filler_datatype)).insert(pieces)
+        top.insert(db.CellInstArray(strip_cell.cell_index(), db.Trans()))
+        count, added = count + pieces.count(), added + mm2(pieces)
     report(f"{name}: {count} pieces, {added:.3f} mm2 in {mm2(area):.3f} mm2 of free area")
 
 # ------------------------------------------------------------------------------
