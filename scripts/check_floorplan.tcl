@@ -493,6 +493,51 @@ check scan_chains {
     result [expr {[llength $problems] == 0}] scan_chains [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "$chain_count chains of [join $lengths {, }] flops, $lockups lockup latches"}]
 }
 
+# Every load of a lockup latch, through buffers and delay cells, is a scan
+# data pin of a flop whose scan enable is the scan_en pin, so the func and
+# bist modes can drop paths from the latches while scan_en is held at 0
+proc enable_net {net} {
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return $net }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_buf} [master_of $inst]]} { return $net }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
+check lockup_loads {
+    set problems {}
+    set latches 0
+    set scan_en [scan_port_net scan_en p2c]
+    foreach inst $cells {
+        if {![string match scan_lockup_* [$inst getName]] || [master_of $inst] ne "sg13g2_dllrq_1"} continue
+        incr latches
+        set frontier [list [[$inst findITerm Q] getNet]]
+        for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set load [$iterm getInst]
+                    set pin  [[$iterm getMTerm] getName]
+                    if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [master_of $load]]} {
+                        lappend next [[$load findITerm X] getNet]
+                    } elseif {$pin ne "SCD"} {
+                        lappend problems "[$inst getName] drives [$load getName]/$pin"
+                    } elseif {[enable_net [[$load findITerm SCE] getNet]] ne $scan_en} {
+                        lappend problems "[$load getName] takes its scan enable from elsewhere"
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    if {!$latches} { lappend problems "no lockup latch found" }
+    result [expr {[llength $problems] == 0}] lockup_loads [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "$latches lockup latches feed only scan data pins under scan_en"}]
+}
+
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------

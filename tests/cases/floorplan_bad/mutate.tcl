@@ -1,5 +1,5 @@
 # ==============================================================================
-# mutate.tcl  -  placed database with four floorplan faults
+# mutate.tcl  -  placed database with five floorplan faults
 # ==============================================================================
 
 read_db $::env(DB)
@@ -20,6 +20,12 @@ $flop setLocation [expr {[$core xMin] + [$core dx] * 3 / 4}] [expr {[$core yMin]
 foreach iterm [[[[$block findInst u_pad_smp_data_3] findITerm p2c] getNet] getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} { $iterm disconnect }
 }
+
+# A lockup latch that also drives a functional input
+set latch  [$block findInst scan_lockup_0_0]
+set victim [[$block findInst {u_core.u_clock_gen.u_reset_sync.q$_DFF_PN0_}] findITerm D]
+$victim disconnect
+$victim connect [[$latch findITerm Q] getNet]
 
 # One signal net routed on TopMetal1 across the notch
 set net [[[$block findInst u_pad_smp_data_3] findITerm p2c] getNet]
