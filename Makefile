@@ -78,7 +78,9 @@ $(STAMPS)/placed:       $(STAMPS)/repair flow/detail_place.tcl FORCE ; $(stamp)
 $(STAMPS)/cts:          $(STAMPS)/placed flow/cts.tcl FORCE ; $(stamp)
 $(STAMPS)/global_route: $(STAMPS)/cts flow/global_route.tcl FORCE ; $(stamp)
 $(STAMPS)/detail_route: $(STAMPS)/global_route flow/detail_route.tcl FORCE ; $(stamp)
-$(STAMPS)/final:        $(STAMPS)/detail_route flow/final.tcl FORCE ; $(stamp)
+$(STAMPS)/eco:          $(STAMPS)/detail_route flow/eco.tcl FORCE ; $(stamp)
+$(STAMPS)/eco_size:     $(STAMPS)/eco flow/eco_size.tcl FORCE ; $(stamp)
+$(STAMPS)/final:        $(STAMPS)/eco_size flow/final.tcl FORCE ; $(stamp)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -116,7 +118,13 @@ $(BUILD)/global_route.odb: $(STAMPS)/global_route | $(BUILD)/cts.odb
 $(BUILD)/detail_route.odb: $(STAMPS)/detail_route | $(BUILD)/global_route.odb
 	$(call stage,detail_route)
 
-$(FINAL)/$(DESIGN).odb: $(STAMPS)/final | $(BUILD)/detail_route.odb
+$(BUILD)/eco.odb: $(STAMPS)/eco | $(BUILD)/detail_route.odb
+	$(call stage,eco)
+
+$(BUILD)/eco_size.odb: $(STAMPS)/eco_size | $(BUILD)/eco.odb
+	$(call stage,eco_size)
+
+$(FINAL)/$(DESIGN).odb: $(STAMPS)/final | $(BUILD)/eco_size.odb
 	$(call stage,final)
 
 place: $(BUILD)/placed.odb reports
@@ -255,8 +263,8 @@ check-floorplan: $(BUILD)/scan_stitch.odb
 	    exit $${PIPESTATUS[0]}
 
 # The check must fail on a database with a rotated bank, a cell on the notch,
-# a cut chain and a signal wire on TopMetal1 across the notch, and name each
-# fault
+# a cut chain, a lockup latch driving a functional input and a signal wire on
+# TopMetal1 across the notch, and name each fault
 check-floorplan-bad: $(BUILD)/scan_stitch.odb
 	DB=$(BUILD)/scan_stitch.odb BAD=$(BUILD)/floorplan_bad.odb \
 	    openroad -no_init -exit -threads 1 tests/cases/floorplan_bad/mutate.tcl > $(BUILD)/logs/floorplan_bad.log
@@ -264,7 +272,7 @@ check-floorplan-bad: $(BUILD)/scan_stitch.odb
 	    > $(BUILD)/reports/check_floorplan_bad.rpt; \
 	    status=$$?; grep -E "^(PASS|FAIL)|check_floorplan" $(BUILD)/reports/check_floorplan_bad.rpt; \
 	    [ $$status -ne 0 ] || { echo "check_floorplan passed a bad database"; exit 1; }
-	@for name in macro_placement notch_cells scan_chains notch_wires routing_layers; do \
+	@for name in macro_placement notch_cells scan_chains notch_wires routing_layers lockup_loads; do \
 	    grep -q "^FAIL  $$name" $(BUILD)/reports/check_floorplan_bad.rpt \
 	        || { echo "check_floorplan missed the fault in $$name"; exit 1; }; \
 	done

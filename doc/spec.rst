@@ -871,7 +871,11 @@ Full scan uses 8 chains, inserted by the flow. Chains are stitched in
 placement order from the west scan-in pads to the east scan-out pads, and no
 chain is more than one flop longer than another. A lockup latch
 (``sg13g2_dllrq_1``) is placed wherever a chain changes clock domain or clock
-edge. The BIST engine, idle in detection, is the one clock-gated block. Its
+edge. A latch behind a falling-edge flop opens on the rising tester edge, at
+which a rising-edge flop after it captures, so three delay cells follow it
+and its hold does not rest on the clock trees. The latches feed only scan
+data pins, so functional and BIST timing bound their paths to one core cycle
+and shift timing checks their edges. The BIST engine, idle in detection, is the one clock-gated block. Its
 gate is an ``sg13g2_slgcp_1`` cell behind ``cpmd_clock_gate``, with the test
 enable driven by ``scan_en``. The memory wrappers and the window control use
 plain enables, because their data change on the same clock edge on which a

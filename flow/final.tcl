@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage detail_route
+load_stage eco_size
 connect_supplies
 
 set final_dir $build_dir/final
