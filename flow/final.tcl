@@ -7,6 +7,17 @@ source [file join [file dirname [info script]] settings.tcl]
 load_stage eco_size
 connect_supplies
 
+# The repair stages name a new net after its new cell, which Verilog
+# does not allow in one module
+set block   [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename "[$net getName]_net"
+    incr renamed
+}
+utl::info FLW 64 "$renamed nets renamed apart from their cells"
+
 set final_dir $build_dir/final
 file mkdir $final_dir
 

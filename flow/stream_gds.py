@@ -109,16 +109,25 @@ if empty:
 # ------------------------------------------------------------------------------
 
 # Every via placement of the DEF must come out as one via cell instance. In
-# the routing of NETS and SPECIALNETS, a name after a point is a via, unless
-# it is one of the keywords below. The count does not rest on the LEFs, so a
-# via that they fail to define shows as missing.
-keywords = {"NEW", "RECT", "MASK", "VIRTUAL"}
+# the routing of NETS and SPECIALNETS, each name after a point is a via,
+# unless it is one of the keywords below. A stack of vias follows one point
+# as a run of names. The count does not rest on the LEFs, so a via that they
+# fail to define shows as missing.
+keywords = {"RECT", "MASK", "VIRTUAL"}
+ends     = {"(", ";", "NEW", "+", "-"}
 with open(args.def_file) as text:
     content = text.read()
 expected = 0
 for section in ("SPECIALNETS", "NETS"):
     body = content.partition(f"\n{section} ")[2].partition(f"\nEND {section}")[0]
-    expected += sum(1 for name in re.findall(r"\)\s+([A-Za-z_][^\s()+;]*)", body) if name not in keywords)
+    after_point = False
+    for token in body.split():
+        if token == ")":
+            after_point = True
+        elif token in ends:
+            after_point = False
+        elif after_point and re.match(r"[A-Za-z_]", token) and token not in keywords:
+            expected += 1
 del content
 
 placed = [instance for instance in top.each_inst() if instance.cell.name.startswith("VIA_")]
