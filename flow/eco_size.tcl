@@ -165,6 +165,12 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 check_antennas -report_file $build_dir/reports/antennas_eco_size.rpt
 connect_supplies
+report_design_area
+
+# The extraction drops the router's patches from the database, which left
+# 19,000 minimum-area misses on Metal2 to Metal4 in sign-off (run
+# signoff-3), so the database is saved ahead of it
+save_stage eco_size
 
 read_extracted repaired
 report_worst_slack -max -digits 3
@@ -172,6 +178,3 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
-report_design_area
-
-save_stage eco_size

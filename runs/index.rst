@@ -82,6 +82,24 @@ session with both corners loaded, the row says so.
      - 0 router markers after 5 rounds, 17 antenna nets
      - 2,013,772 with SRAMs after the route
      - ``route_2.rst``
+   * - eco-1
+     - repair on extracted wires, full reroute
+     - -1.844 (extracted, both corners)
+     - -123.6 (extracted, both corners)
+     - not judged (both corners)
+     - incremental
+     - 0 router markers after 7 rounds, 0 antenna nets
+     - 2,017,948 with SRAMs
+     - ``eco_1.rst``
+   * - eco-2
+     - sizing on extracted wires, full reroute, final database and GDS
+     - -0.939 (extracted, both corners; sign-off reads the same)
+     - -17.26 (extracted, both corners)
+     - passes in sign-off
+     - incremental
+     - 0 router markers after 5 rounds, 0 antenna nets
+     - 2,019,040 with SRAMs
+     - ``eco_1.rst``
 
 2. Other Records
 ================
