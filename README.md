@@ -11,15 +11,17 @@ as one flat level, `cpmd_chip`, with ten SRAMs and a ring of 58 pads.
 
 ![routed chip](runs/layout_routed.png)
 
-The picture shows the final database of run route-2. The design is **not
-signed off**. The table below gives the targets against the measured
-results, and every figure names the run that made it. The layout figures
-come from the database of run route-2 (commit e8b1889) with the GDS
-refilled by commit bc6f4a7, judged by run signoff-2 at commit 0b3933c, and
-from run logic-2. The function figures come from commit 908d16b. All are
-recorded in `runs/`. Run signoff-2 is the whole `signoff run
-signoff/cpmd_chip.toml --record` on that database and GDS, with the verdict
-SIGNOFF OPEN and its line in `runs/signoff.csv`.
+The picture shows the final database of run eco-2, the second repair
+stage after the detailed route. The design is **not signed off**. The
+table below gives the targets against the measured results, and every
+figure names the run that made it. The layout figures come from the final
+database and GDS of run eco-2, judged by run signoff-3 at commit 13fd1df
+(verdict SIGNOFF FAIL, its figures in `runs/signoff.csv`), and from the
+project's scripts on the same database. Run signoff-2 (commit 0b3933c) is
+the whole run before the repair stages. The function figures come from
+commit 908d16b. All are recorded in `runs/`. The committed flow now saves
+the repaired database before its closing extraction (commit 43236f3), and
+the database that it builds (run eco-3) has not been through sign-off yet.
 
 **RTL freeze**: the RTL is frozen at commit a086d7f. Every later RTL change
 needs a reason from a report, a review or a failing test.
@@ -29,24 +31,24 @@ needs a reason from a report, a review or a failing test.
 | Throughput | 32 cycles per symbol | 32 | function-1 (bench workload) |
 | Latency, sample to LLR | at most 400 symbol periods | 279 (largest over all runs) | function-1 |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 8 runs pass, 98.66% lines, 97.55% branches, 27 of 30 and 18 of 20 | bench and sign-off function checks at commit 908d16b; pass again in signoff-2 |
-| Standard cells (LANES = 4) | about 32,000 (estimate) | 47,551 generic, 54,981 after ORFS synthesis, 70,654 in the final layout | lanes, place-1, route-2 (scripts/measure.tcl) |
-| Gate-level bench from random starts | every run passes | all 8 runs pass on both netlists from three random starts and all ones | signoff-2 |
-| Equivalence, RTL match, structure, crossings | proved, clean, every crossing listed | all pass on the final netlist | signoff-2 |
-| Setup, every mode and corner | WNS 0 | func at the slow corner -1.486 ns at 212 endpoints (TNS -64.8 ns); recovery -0.329 ns at 27 flops | signoff-2 |
-| Hold, every mode and corner | WNS 0 | -0.036 ns at 2 scan data pins in func; -0.577 ns behind one lockup latch in shift and capture | signoff-2 |
-| Slew, capacitance, fanout | within Liberty and the SDC | 74 slew, 49 capacitance and 1 fanout miss at the slow corner | signoff-2 |
-| Clock pin slew at the typical corner | 150 ps | 212 ps at 11 of 8,636 pins (ring_clk) | signoff-2 |
-| Utilization of the reachable core | 53% | 54.0% in the final layout | route-2 (scripts/measure.tcl) |
+| Standard cells (LANES = 4) | about 32,000 (estimate) | 47,551 generic, 54,981 after ORFS synthesis, 70,654 in the routed layout before repair | lanes, place-1, route-2 (scripts/measure.tcl) |
+| Gate-level bench from random starts | every run passes | all 8 runs pass on both netlists from three random starts and all ones | signoff-3 |
+| Equivalence, RTL match, structure, crossings | proved, clean, every crossing listed | all pass on the final netlist | signoff-3 |
+| Setup, every mode and corner | WNS 0 | func and bist at the slow corner -0.939 ns at 65 endpoints (TNS -17.25 ns); -1.486 ns at 212 before repair (signoff-2) | signoff-3 |
+| Hold, recovery and removal, every mode and corner | WNS 0 | all pass (hold +0.075 ns) | signoff-3 |
+| Slew, capacitance, fanout | within Liberty and the SDC | 19 slew and 31 capacitance misses at the slow corner, fanout passes; the tri-state tdo pad at 10.25 pF, beyond its tables | signoff-3 |
+| Clock pin slew at the typical corner | 150 ps | passes (212 ps at 11 ring_clk pins before repair) | signoff-3 |
+| Utilization of the reachable core | 53% | 54.3% in the final layout | eco-2 (scripts/measure.tcl) |
 | Global-route overflow | none | 0 after 30 rounds, 0 after repair | route-2 |
-| Detailed route | no violation | 0 router markers after 5 rounds, 0 after the antenna round | route-2 |
-| Antenna | no violation | 17 nets after one repair round of 570 diodes | route-2, signoff-2 |
-| Routing, grid, placement, macros | clean | all pass but the ports on the bond pads' TopMetal2, a tool item | signoff-2 |
-| LVS | every pin on its net | passes | signoff-2 |
-| DRC | clean | density under 25% in 6 windows of Metal2 and 3 of Metal3 (800 um windows), nothing else; the kit's extra rule decks left out, as at a release | signoff-2 |
-| Power and static drop at full rate | 1.6% drop | both pass | signoff-2 |
-| Scan | 8 chains within one flop, lockup at every change of clock or edge | 5 x 1,077 and 3 x 1,076 flops, 23 lockups, flushed through all 8 chains in simulation of the final netlist | route-2 (scripts/netlist_sim.sh) |
-| BIST through the TAP | every SRAM passes, a stuck bit fails | all 10 pass, the stuck bit in SRAM 3 fails it alone, on the final netlist | route-2 (scripts/netlist_sim.sh) |
-| Static drop at BIST activity (estimate) | 2% per rail | 0.82% VDD, 0.88% VSS | route-2 (scripts/measure.tcl) |
+| Detailed route | no violation | 0 router markers after 5 rounds and after the antenna round; sign-off finds 18,992 minimum-area misses where the closing extraction dropped the patches | eco-2, signoff-3 |
+| Antenna | no violation | passes | signoff-3 |
+| Routing, grid, placement, macros | clean | grid, placement and macros pass; routing has the minimum-area misses above and the ports on the bond pads' TopMetal2, a tool item | signoff-3 |
+| LVS | every pin on its net | passes | signoff-3 |
+| DRC | clean | M2.b in 3 places; density passes with the strip fill; the kit's extra rule decks left out, as at a release | signoff-3 |
+| Power and static drop at full rate | 1.6% drop | both pass, 132.9 mW | signoff-3 |
+| Scan | 8 chains within one flop, lockup at every change of clock or edge | 5 x 1,077 and 3 x 1,076 flops, 23 lockups, flushed through all 8 chains in simulation of the final netlist | eco-2 (scripts/netlist_sim.sh) |
+| BIST through the TAP | every SRAM passes, a stuck bit fails | all 10 pass, the stuck bit in SRAM 3 fails it alone, on the final netlist | eco-2 (scripts/netlist_sim.sh) |
+| Static drop at BIST activity (estimate) | 2% per rail | 0.82% VDD, 0.88% VSS | eco-2 (scripts/measure.tcl) |
 | Outline at RTL freeze (53%) | from the cell area | core 1,972 um, die 2,682 um square (7,193,100 um2), built in run route-2 | place-3, specification 10.5 |
 
 ## Status
@@ -56,21 +58,21 @@ and its LLR quality (`runs/model_quality.rst`), the whole RTL at full size
 with LANES = 4 chosen from the cell counts (`runs/lanes.rst`), the
 self-checking bench with eight runs that pass sign-off's bench, coverage and
 mutant checks, the four mode constraints, and the whole flow from synthesis
-to a routed, filled and sealed GDS with the hand-off views. The detailed
-route ends clean, and sign-off's netlist, grid, placement, macro, power,
-drop and LVS checks pass on it (run signoff-2). The project's netlist
+to a routed, filled and sealed GDS with the hand-off views, with two
+repair stages on the routed database. Sign-off's netlist, grid, placement,
+macro, power, drop, antenna, clock, hold and LVS checks pass on it (run
+signoff-3). The project's netlist
 checks (scan shift through every chain, BIST through the TAP with a
 stuck-bit case, four-state reset) and the layout measurements pass on the
 final netlist and database.
 
-Open, each in `signoff/pending` with its figure: setup, recovery and hold in
-run signoff-2, mostly func at the slow corner; slew, capacitance and fanout,
-where the tri-state tdo pad can't reach the 10 pF board load within its
-tables; the clock pin slew of ring_clk; 17 antenna nets; 9 density windows
-of Metal2 and Metal3; the ports
-on the bond pads, which sign-off counts as nets above Metal5 (a tool item,
-with the project's routing layer check standing in); utilization 54.0%
-against 53%. The window-end weakness of slot 127 stands as a known
+Open, each in `signoff/pending` with its figure from run signoff-3: setup
+in func and bist at the slow corner; slew and capacitance, where the
+tri-state tdo pad can't reach the 10 pF board load within its tables; the
+minimum-area misses of the dropped patches and three Metal2 spacing
+markers; the ports on the bond pads, which sign-off counts as nets above
+Metal5 (a tool item, with the project's routing layer check standing in);
+utilization 54.3% against 53%. The window-end weakness of slot 127 stands as a known
 limitation, and the cell count is well above the plan's estimate.
 
 ## Layout of the repository
