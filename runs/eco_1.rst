@@ -3,9 +3,9 @@
    eco_1.rst  -  repair rounds on the routed database
    ============================================================================
 
-###########################################
-Runs eco-1 and eco-2: Repair on Routed Wires
-###########################################
+##################################################
+Runs eco-1 to eco-3: Repair on Routed Wires
+##################################################
 
 1. What Was Run
 ===============
@@ -109,7 +109,11 @@ Sign-off's routing check on that database found 16,792 minimum-area
 misses on Metal2, 1,747 on Metal3 and 453 on Metal4, and 5 Metal2 spacing
 misses (run signoff-3). The stage had extracted its parasitics for the
 closing report before saving the database, and the extraction drops the
-router's patches. The stage now saves first, and run eco-3 repeats it.
+router's patches. The stage now saves first, and run eco-3 repeats it (commit ``43236f3``,
+``make THREADS=10``). It reads the same -0.939 ns after the same repairs,
+and its router again ends at 0 markers after 5 rounds and one antenna round
+of 16 nets. Its database keeps the patches, and the picture in
+``layout_routed.png`` shows it.
 
 5. Open
 =======

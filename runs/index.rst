@@ -100,6 +100,15 @@ session with both corners loaded, the row says so.
      - 0 router markers after 5 rounds, 0 antenna nets
      - 2,019,040 with SRAMs
      - ``eco_1.rst``
+   * - eco-3
+     - eco-2 again, saved before the closing extraction
+     - -0.939 (extracted, both corners)
+     - -17.26 (extracted, both corners)
+     - as eco-2
+     - incremental
+     - 0 router markers after 5 rounds, 0 antenna nets, patches kept
+     - 2,019,040 with SRAMs
+     - ``eco_1.rst``
 
 2. Other Records
 ================
