@@ -117,7 +117,8 @@ session with both corners loaded, the row says so.
 (run signoff-1), whose DRC decks did not end, and ``signoff_2.rst`` the
 first one with a verdict and a line in ``signoff.csv`` (run signoff-2).
 ``signoff_3.rst`` records the whole run after the repair stages (run
-signoff-3), whose figures ``signoff.csv`` now holds. ``logic_1.rst`` and ``logic_2.rst`` record sign-off's
+signoff-3), and ``signoff_4.rst`` the one on the final repaired chip (run
+signoff-4), whose figures ``signoff.csv`` holds. ``logic_1.rst`` and ``logic_2.rst`` record sign-off's
 netlist checks run ahead of the route on the clock tree databases (runs
 logic-1 and logic-2). ``early_1.rst`` records the early sign-off on the
 placed design (run early-1), ``function_1.rst`` the sign-off function checks
