@@ -193,8 +193,8 @@ handoff-check-bad: $(HANDOFF)/manifest.txt
 
 # Every stage to the GDS, the whole sign-off run, then the project's own
 # netlist simulations, the read-back of the hand-off views and the layout
-# measurements. Each part runs even when one before it fails, and the target
-# fails if any did.
+# measurements and the cell count per unit. Each part runs even when one
+# before it fails, and the target fails if any did.
 signoff: gds handoff
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff | tee $(BUILD)/logs/signoff.log || status=1; \
@@ -202,6 +202,7 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory handoff-check-bad || status=1; \
 	$(MAKE) --no-print-directory measure measure-bad || status=1; \
+	$(MAKE) --no-print-directory unit-cells || status=1; \
 	exit $$status
 
 # The test procedure on the final netlist: shift and capture through every
@@ -234,6 +235,34 @@ measure-bad: $(BUILD)/placed.odb
 	done
 	@echo "measure failed on the bad database, as it must"
 
+# Standard cells, flops and area of each unit of the synthesized netlist
+TYPICAL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: unit-cells unit-cells-bad
+
+unit-cells: $(NETLIST)
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/unit_cells.py $(NETLIST) $(TYPICAL_LIB) --report $(BUILD)/reports/unit_cells.rpt
+
+# The count must fail on a line it cannot read, a master outside the kit, a
+# register under no unit, a cell on no net and a missing netlist, and name
+# each
+unit-cells-bad: $(NETLIST)
+	@mkdir -p $(BUILD)/reports
+	tests/cases/unit_cells_bad/mutate.sh $(NETLIST) $(BUILD)/unit_cells_bad
+	@for case in "unparsed:unparsed line" "master:sg13g2_nor2_7 .* neither in the Liberty" \
+	             "unit:no unit claims instance u_core.u_window_timer" "floating:no unit claims unconnected cell _999999_" \
+	             "missing:cannot read"; do \
+	    name=$${case%%:*}; cause=$${case#*:}; report=$(BUILD)/reports/unit_cells_bad_$$name.rpt; \
+	    rm -f $$report; \
+	    python3 scripts/unit_cells.py $(BUILD)/unit_cells_bad/$$name.v $(TYPICAL_LIB) --report $$report > /dev/null \
+	        && { echo "unit_cells passed the $$name netlist"; exit 1; }; \
+	    grep "^FAIL" $$report; \
+	    grep -Eq "^FAIL  unit_cells  .*$$cause" $$report \
+	        || { echo "unit_cells missed the fault in the $$name netlist"; exit 1; }; \
+	done
+	@echo "unit_cells failed on every bad netlist, as it must"
+
 # ------------------------------------------------------------------------------
 # Reports of the placed design
 # ------------------------------------------------------------------------------
@@ -250,7 +279,8 @@ reports: $(BUILD)/placed.odb
 # ------------------------------------------------------------------------------
 
 # Synthesis through global placement and scan stitching, then the checks
-ci: check-modes check-layout signoff-early check-floorplan check-floorplan-bad check-route-gate-bad
+ci: check-modes check-layout signoff-early check-floorplan check-floorplan-bad check-route-gate-bad \
+    unit-cells unit-cells-bad
 
 # Each mode's check_setup report must exist, end with its closing line and
 # hold nothing else, and reading its constraints must name no missing object

@@ -38,79 +38,117 @@ is laid out flat as one level, ``cpmd_chip``, which holds the pad instances
 and ``cpmd_core``. Nothing is hardened separately, so every limit of this
 specification applies to that one level.
 
-The units of the core are listed below. The cell counts are estimates at
-LANES = 4 and are replaced by the synthesized figures.
+The units of the core are listed below, with the estimates at LANES = 4 and
+the standard cells that ``make unit-cells`` counts in the synthesized netlist
+of run route-5 (synthesis). Synthesis flattens the core and keeps the
+instance path only in the names of registers, macros and instantiated cells.
+Every other cell is counted with the unit whose registers or macros it
+drives, and where it drives several, with the unit that drives it. The wave
+table has no registers of its own, and its figure is the logic of each
+correlator that depends only on the group counter, the sample phase and the
+index bit. Of the 120,204 standard cells, 61,771 are buffers that ABC inserts
+for its own wire model and that the floorplan stage removes. Inverters stay
+in the count, because the netlist does not tell those that synthesis added
+from those of the logic. The remaining 58,433 cells lie 69% above the
+estimate. The forward search and backward pass hold 20,900 of the 23,800
+cells above it, and their metric multipliers and reference rotations make up
+about half of each unit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 56 10 10
+   :widths: 22 42 12 12 12
 
    * - Unit
      - Function
      - Est. cells
      - Measured
+     - Without buffers
    * - ``cpmd_sample_if``
      - Captures the sample bus on the falling edge of ``div_clk``, pairs
        samples and hands each pair to the forward pass
      - 400
-     - open
+     - 564
+     - 279
    * - ``cpmd_clock_gen``
      - Divider, test clock multiplexer and forwarded clocks
      - 100
-     - open
+     - 120
+     - 37
    * - ``cpmd_wave_table`` (2)
      - Waveform ROM with LANES reads per cycle, one inside each correlator
      - 2,400
-     - open
+     - 3,493
+     - 1,123
    * - ``cpmd_correlator`` (2)
      - LANES complex multiply and accumulate lanes, the partial-sum delay
        line and a local register of the period start, one for each pass
      - 10,800
-     - open
+     - 21,652
+     - 11,865
    * - ``cpmd_forward_search``
      - Metric multipliers, compare and select, reference update, 16 reference
        and metric registers
      - 7,500
-     - open
+     - 38,706
+     - 17,900
    * - ``cpmd_backward_pass``
      - Metric multipliers on stored references, backward recursion, LLR
        maxima for d0, a1 and a2, one scaling and saturation stage shared by
        the three pairs
      - 6,000
-     - open
+     - 34,604
+     - 16,489
    * - ``cpmd_window_ctrl``
      - Free-running symbol timer, window and slot counters, occupancy
        flags and the old flags carried to the output, stored index bits and
        configuration copies per window half
      - 900
-     - open
+     - 5,682
+     - 3,009
    * - ``cpmd_ref_bank`` (8), ``cpmd_pair_port`` (4)
      - Wrapper of one 256x64 SRAM with word assembly, falling-edge input
        registers, output register, selected read word and BIST collar, and
        the bus registers of each bank pair
      - 3,500
-     - open
+     - 10,995
+     - 5,549
    * - ``cpmd_sample_store``, ``cpmd_llr_reorder``
      - Wrappers of the 256x32 and 256x16 SRAMs and the LLR output registers
      - 600
-     - open
+     - 1,356
+     - 680
    * - ``cpmd_llr_settle``
      - Choice of each symbol's LLR pair (section 2.9), the pairs held for
        later writes, and the deferred words of the top slots of a window
      - 600
-     - open
+     - 841
+     - 409
    * - ``cpmd_ring``
      - Register ring on ``ring_clk`` and its crossings into the core
      - 600
-     - open
+     - 1,054
+     - 532
    * - ``cpmd_tap``, ``cpmd_bist``
      - IEEE 1149.1 TAP and March C- engine for all ten SRAMs
      - 1,200
-     - open
+     - 924
+     - 462
+   * - ``cpmd_core`` glue
+     - Logic shared by several units, the detector enable register and the
+       scan-out ties
+     -
+     - 150
+     - 77
+   * - ``cpmd_chip`` glue
+     - Cells between the pads and several units of the core
+     -
+     - 63
+     - 22
    * - Total
      -
      - 34,600
-     - open
+     - 120,204
+     - 58,433
 
 The number of correlator lanes per pass, LANES, sets the size. The RTL, the
 reference model and the testbench accept every value from 3 to 6, and the
