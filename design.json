@@ -53,7 +53,8 @@
       "+test=clamps",
       "+test=bist_reset",
       "+test=tails",
-      "+test=sparse"
+      "+test=sparse",
+      "+test=scale_edge"
     ]
   },
   "spec": "doc/spec.rst",
