@@ -419,9 +419,12 @@ function-2).
        latched at the take of the branch that serves it (section 2.9), so
        that symbols sent up to 262 periods after the load can carry either
        value, in no monotonic order. The integration notes say the same.
-     - Run config with mid-window loads of every field, compared with the
-       model (run function-2). No run loads ``llr_scale`` at slots 125 to 2,
-       so the case at the boundary is open.
+     - Run config with mid-window loads of every field (run function-2), and
+       run scale_edge with loads of ``llr_scale`` and ``forget`` landing in
+       forward slots 125 to 2, 63 and 64, every LLR compared with the model
+       (run function-3). Its generator checks that moving each load by one
+       period changes exactly the symbols of the branch taken in that
+       period.
    * - R26
      - The integration notes (section 5, step 3) say that the first LLRs
        leave 258 periods after the first samples, against 262 in section 3.4.
@@ -432,3 +435,19 @@ function-2).
        is taken again from the bench after the change.
      - Latency 263 periods for a regular pair and 284 at most over all runs
        (run function-2).
+   * - R27
+     - ``trst_n`` is asserted 5 ns after the Update-DR edge that loads a BIST
+       start request, before the core has taken it. The TAP's reset clears
+       the request, and no run starts. Asserted 10 ns after that edge, the
+       run starts. The specification said only that ``trst_n`` neither
+       starts, stops nor clears a run, so a test engineer could not tell
+       whether the first case is a fault.
+     - Minor
+     - Interface section 8 gives the window: within two core clock cycles of
+       the edge the request can be cleared, later the run starts and
+       continues, and the tester keeps ``trst_n`` high for one ``tck``
+       period after the edge. The RTL is unchanged.
+     - A scratch bench of the TAP with ``trst_n`` at several delays after the
+       edge (run function-3, not part of the bench). The mutant that starts
+       the engine one cycle later survives, because it differs only inside
+       the window that the text leaves open.

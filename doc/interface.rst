@@ -539,6 +539,11 @@ The outcome wherever two requests meet on one resource is listed below.
      - Ignored, and not taken after the release
    * - ``rst_n`` after a BIST start request that the engine has not taken
      - The request is cleared, and no run starts after the release.
+   * - ``trst_n`` after a BIST start request that the engine has not taken
+     - Asserted within two core clock cycles of the Update-DR edge that
+       makes the request, it can clear the request, and then no run starts.
+       Asserted later, it leaves the run to start and continue. The tester
+       keeps ``trst_n`` high for at least one ``tck`` period after that edge.
    * - ``det_reset`` or a BIST start with a lone sample held
      - The lone sample is dropped.
    * - ``pair_align`` change with a lone sample held
