@@ -171,8 +171,9 @@ handoff-check: $(HANDOFF)/manifest.txt
 	    status=$$?; grep -E "^(FAIL|handoff_check)" $(BUILD)/logs/handoff_check.log; exit $$status
 
 # The read-back must fail on a changed outline and a moved pin in the LEF, a
-# cut Liberty and one with a renamed pin, scaled parasitics, sign-off of
-# another database and a sign-off report without its figure, and name each
+# cut Liberty, one with a renamed pin, a sample input without a check and a
+# moved sample setup, scaled parasitics, sign-off of another database and a
+# sign-off report without its figure, and name each
 handoff-check-bad: $(HANDOFF)/manifest.txt
 	tests/cases/handoff_bad/mutate.sh $(HANDOFF) $(BUILD)/signoff $(BUILD)/handoff_bad
 	HANDOFF_DIR=$(BUILD)/handoff_bad/handoff SIGNOFF_DIR=$(BUILD)/handoff_bad/signoff WORK=$(BUILD)/readback_bad \
@@ -181,7 +182,8 @@ handoff-check-bad: $(HANDOFF)/manifest.txt
 	    status=$$?; grep -E "^FAIL|handoff_check" $(BUILD)/reports/readback_bad.rpt; \
 	    [ $$status -ne 0 ] || { echo "handoff_check passed bad views"; exit 1; }
 	@for pattern in "manifest" "outline" "pins .*clk" "liberty .*slow: OpenSTA" "liberty .*slow: Yosys" \
-	               "liberty .*fast: the pins differ" "signoff" "timing .*func slow setup" "timing .*func slow hold"; do \
+	               "liberty .*fast: the pins differ" "liberty .*fast: inputs without" "sample .*slow" "sample .*fast setup" \
+	               "signoff" "timing .*func slow setup" "timing .*func slow hold"; do \
 	    grep -Eq "^FAIL  $$pattern" $(BUILD)/reports/readback_bad.rpt \
 	        || { echo "handoff_check missed the fault in $$pattern"; exit 1; }; \
 	done

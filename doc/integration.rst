@@ -39,18 +39,23 @@ from the signed-off database.
    * - Liberty
      - Timing model of the chip in the func mode at the slow, typical and
        fast corners. The chip is one cell whose pins are its bond pads, so
-       every figure includes the pad cells. The sample window against
-       ``smp_clk``, the LLR window against ``llr_clk`` and the LLR multicycle
-       are given only in the func SDC, because Liberty has no place for a
-       clock made inside the cell. Each corner is written in a session of
-       its own, from constraints without a driving cell on the inputs, so
-       the receiver applies its own drivers
+       every figure includes the pad cells. The sample inputs carry setup
+       and hold checks against the falling edge of ``smp_clk`` at its pin,
+       so the receiver defines ``smp_clk`` at that pin as a clock generated
+       from ``clk`` (OpenSTA warns once per sample timing group that the
+       group belongs to an output port, and uses it). The LLR window against
+       ``llr_clk`` and the LLR multicycle are given only in the func SDC,
+       because Liberty has no place for a clock made inside the cell. Each
+       corner is written in a session of its own, from constraints without a
+       driving cell on the inputs, so the receiver applies its own drivers
    * - Netlist
      - Final Verilog netlist with scan, pads and supply pads
    * - SPEF
      - Parasitics extracted from the final layout with the platform's
        rules, with capacitance 12% above nominal for the slow corner, 12%
-       below for the fast corner, and nominal for the typical one
+       below for the fast corner, and nominal for the typical one. The
+       header date is that of the database (or ``SOURCE_DATE_EPOCH``), so
+       the same database gives the same files and checksums
    * - SDC
      - One flat file for each mode (``cpmd_chip_func.sdc``,
        ``cpmd_chip_shift.sdc``, ``cpmd_chip_capture.sdc``,

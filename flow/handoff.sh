@@ -46,7 +46,24 @@ session() {
 session abstract VIEW=abstract
 
 # ------------------------------------------------------------------------------
-# Timing models and parasitics
+# Parasitics
+# ------------------------------------------------------------------------------
+
+session parasitics VIEW=parasitics
+
+# write_spef dates its header with the time of the run. The date is set to
+# SOURCE_DATE_EPOCH where it is given, else to the database's modification
+# time, so that the same database gives the same files.
+epoch=${SOURCE_DATE_EPOCH:-$(stat -c %Y "$db")}
+spef_date=$(LC_ALL=C date -u -d "@$epoch" "+%H:%M:%S %A %B %d, %Y")
+for corner in $corners; do
+    spef=$out/${design}_$corner.spef
+    grep -q '^\*DATE ' <(head -20 "$spef") || { echo "handoff: no *DATE line in the header of $spef"; exit 1; }
+    sed -i "0,/^\*DATE / s/^\*DATE .*/*DATE \"$spef_date\"/" "$spef"
+done
+
+# ------------------------------------------------------------------------------
+# Timing models
 # ------------------------------------------------------------------------------
 
 for corner in $corners; do
@@ -81,7 +98,7 @@ cp "$project/doc/test_procedure.rst" "$out/test_procedure.rst"
 # scaled by corner
 parasitics="extracted with the platform's rules"
 declare -A scale=([slow]=", wire capacitance times 1.12" [typ]=", nominal" [fast]=", wire capacitance times 0.88")
-if grep -q "^handoff: parasitics estimated" "$logs/handoff_timing_slow.log"; then
+if grep -q "^handoff: parasitics estimated" "$logs/handoff_parasitics.log"; then
     parasitics="estimated from placement, not routed"
     scale=([slow]="" [typ]="" [fast]="")
 fi
@@ -116,6 +133,7 @@ files="$files scan_chains.map scan_chains.rst test_procedure.rst"
     echo "$design hand-off views"
     echo "Database    $db"
     echo "Parasitics  $parasitics"
+    echo "SPEF date   $spef_date UTC, $([ -n "${SOURCE_DATE_EPOCH:-}" ] && echo "from SOURCE_DATE_EPOCH" || echo "the database's modification time")"
     echo
     printf "%-22s %10s  %-64s  %s\n" File Bytes SHA-256 Content
     for file in $files; do

@@ -152,6 +152,10 @@ head -c 100000 "$handoff/$design.v" | awk '/^ *wire / { exit } { print }' | expa
 awk '$1 == "pin" && ($3 == "POWER" || $3 == "GROUND") { print $2 " input" }' "$lef_dump" 2>/dev/null \
     | cat - "$work/netlist_ports.txt" | sort > "$work/expected_pins.txt"
 
+# Inputs that need no check: the supply pins and the pins held constant in func
+supply_pins=$(awk '$1 == "pin" && ($3 == "POWER" || $3 == "GROUND") { print $2 }' "$lef_dump" 2>/dev/null | paste -sd ' ')
+constant_pins=$(sed -n 's/^set_case_analysis .*\[get_ports {\([^}]*\)}\].*/\1/p' "$handoff/${design}_func.sdc" 2>/dev/null | paste -sd ' ')
+
 for corner in $corners; do
     liberty=$handoff/${design}_$corner.lib
     name=liberty
@@ -195,6 +199,19 @@ for corner in $corners; do
                   END { for (pin in out) if (!(pin in timed)) print pin }' "$dump" | sort | tr '\n' ' ')
     if [ -n "$silent" ]; then
         verdict FAIL $name "$corner: outputs without a timing arc: $silent"
+    fi
+
+    # Every other input is checked against a clock pin
+    unchecked=$(awk -v static="$supply_pins $constant_pins" '
+        BEGIN { count = split(static, names, " "); for (i = 1; i <= count; i++) skip[names[i]] = 1 }
+        $1 == "pin" && $3 == "input" { inputs[$2] = 1 }
+        $1 == "arc" && $4 ~ /clock_tree_path$/ { skip[$3] = 1 }
+        $1 == "arc" && ($4 == "setup" || $4 == "hold") { checked[$3] = 1 }
+        END { for (pin in inputs) if (!(pin in skip) && !(pin in checked)) print pin }' "$dump" | sort | paste -sd ' ')
+    if [ -n "$unchecked" ]; then
+        verdict FAIL $name "$corner: inputs without a setup or hold check: $unchecked"
+    else
+        verdict PASS $name "$corner: every input has a check but the clocks, the supplies and the constant pins ($constant_pins)"
     fi
 done
 
@@ -255,6 +272,52 @@ for mode in $modes; do
                     "limit $limit ns ($tolerance_percent% of $period ns)"
             fi
         done
+    done
+done
+
+# ==============================================================================
+# Sample bus
+# ==============================================================================
+
+# The model's sample checks refer to smp_clk at its pin. On a board of one
+# cell, with the func budgets, they must give the slack that the netlist and
+# parasitics give for the same paths, both without derates.
+for corner in $corners; do
+    figures=$work/model_$corner.txt
+    flat=$work/timing_${corner}_func.txt
+    if [ ! -s "$work/liberty_$corner.v" ]; then
+        verdict FAIL sample "$corner: the model did not read, so no board was built"
+        continue
+    fi
+    awk '$1 ~ /^(input|output|inout)$/ { gsub(/;/, ""); count++; declaration[count] = $0; name[count] = $NF }
+         END {
+             printf "module '"$design"'_harness (";
+             for (i = 1; i <= count; i++) printf "%s%s", name[i], i < count ? ", " : ");\n";
+             for (i = 1; i <= count; i++) print "  " declaration[i] ";";
+             printf "  '"$design"' chip (";
+             for (i = 1; i <= count; i++) printf ".%s(%s)%s", name[i], name[i], i < count ? ", " : ");\n";
+             print "endmodule"
+         }' "$work/liberty_$corner.v" > "$work/harness_$corner.v"
+    if ! LIBERTY=$handoff/${design}_$corner.lib HARNESS=$work/harness_$corner.v SDC=$handoff/${design}_func.sdc \
+             CORNER=$corner FIGURES=$figures \
+             sta -no_init -no_splash -threads 1 -exit scripts/readback_model.tcl > "$work/model_$corner.log" 2>&1 \
+       || [ ! -s "$figures" ]; then
+        verdict FAIL sample "$corner: OpenSTA did not time the model on its board, see $work/model_$corner.log"
+        continue
+    fi
+    limit=$(awk -v period="$(awk '$1 == "period" { print $2 }' "$flat" 2>/dev/null)" -v percent=$tolerance_percent \
+        'BEGIN { printf "%.4f", period * percent / 100 }')
+    for side in setup hold; do
+        ours=$(awk -v side=$side '$1 == side { print $2 }' "$figures")
+        theirs=$(awk -v side=sample_$side '$1 == side { print $2 }' "$flat" 2>/dev/null)
+        if [ -z "$theirs" ]; then
+            verdict FAIL sample "$corner $side: no figure of the func mode from the netlist, see $work/timing_${corner}_func.log"
+            continue
+        fi
+        read -r difference within < <(awk -v a="$ours" -v b="$theirs" -v limit="$limit" 'BEGIN {
+            d = a - b; if (d < 0) d = -d; printf "%.4f %d\n", d, (d <= limit && limit > 0) }')
+        verdict "$([ "$within" = 1 ] && echo PASS || echo FAIL)" sample \
+            "$corner $side: model $ours ns, netlist $theirs ns, difference $difference ns, limit $limit ns"
     done
 done
 

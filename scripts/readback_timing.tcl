@@ -53,7 +53,21 @@ puts $out "setup [format %.4f [expr {[sta::worst_slack_cmd max] * 1e9}]]"
 puts $out "hold [format %.4f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
 puts $out "unannotated $unannotated"
 puts $out "partial [expr {[info exists partial] ? $partial : 0}]"
-close $out
 
 report_checks -path_delay max -digits 4
 report_checks -path_delay min -digits 4
+
+# The sample bus without derates, as the timing model gives it
+if {$mode eq "func"} {
+    set_timing_derate -early 1.00
+    set_timing_derate -late  1.00
+    set sample_inputs [get_ports {smp_data[*] smp_valid}]
+    foreach {side min_max} {setup max hold min} {
+        set path [lindex [find_timing_paths -from $sample_inputs -path_delay $min_max] 0]
+        if {$path eq ""} continue
+        puts $out "sample_$side [format %.4f [expr {[$path slack] * 1e9}]]"
+    }
+    report_checks -from $sample_inputs -path_delay max -format full_clock_expanded -digits 4
+    report_checks -from $sample_inputs -path_delay min -format full_clock_expanded -digits 4
+}
+close $out

@@ -36,12 +36,27 @@ rm "$bad/handoff/${design}_slow.lib"
 lines=$(wc -l < "$good/${design}_slow.lib")
 head -n $((lines / 2)) "$good/${design}_slow.lib" > "$bad/handoff/${design}_slow.lib"
 
-# fast timing model with tdi renamed
+# fast timing model with tdi renamed, smp_valid without its checks and the
+# setup of every smp_data bit 1 ns longer
 rm "$bad/handoff/${design}_fast.lib"
-sed 's/pin("tdi")/pin("tdx")/' "$good/${design}_fast.lib" > "$bad/handoff/${design}_fast.lib"
-cmp -s "$good/${design}_fast.lib" "$bad/handoff/${design}_fast.lib" && { echo "mutate: no tdi pin in the Liberty" >&2; exit 1; }
+sed 's/pin("tdi")/pin("tdx")/' "$good/${design}_fast.lib" | awk '
+    /^    pin\(/ { pin = $0 }
+    /^      timing\(\) \{$/ && pin ~ /"smp_valid"/ { dropped = 1 }
+    dropped { if ($0 ~ /^      \}$/) dropped = 0; next }
+    /timing_type : setup_falling/ && pin ~ /"smp_data\[/ { setup = 1 }
+    setup && /values\("/ {
+        match($0, /"[-0-9.]+"/)
+        value = substr($0, RSTART + 1, RLENGTH - 2)
+        sub(/"[-0-9.]+"/, "\"" sprintf("%.5f", value + 1.0) "\"")
+    }
+    setup && /^      \}$/ { setup = 0 }
+    { print }' > "$bad/handoff/${design}_fast.lib"
+grep -q 'pin("tdx")' "$bad/handoff/${design}_fast.lib" || { echo "mutate: no tdi pin in the Liberty" >&2; exit 1; }
+[ $(( $(grep -c "timing_type : hold_falling" "$good/${design}_fast.lib") - 1 )) = \
+  "$(grep -c "timing_type : hold_falling" "$bad/handoff/${design}_fast.lib")" ] \
+    || { echo "mutate: smp_valid has no single hold check in the Liberty" >&2; exit 1; }
 
-# every capacitance of the slow parasitics four times its value
+# slow parasitics with a capacitance unit of 4 pF instead of 1.12 pF
 rm "$bad/handoff/${design}_slow.spef"
 sed '0,/^\*C_UNIT/ s/^\*C_UNIT .*/*C_UNIT 4 PF/' "$good/${design}_slow.spef" > "$bad/handoff/${design}_slow.spef"
 
