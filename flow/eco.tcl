@@ -171,15 +171,17 @@ foreach net [$block getNets] {
 utl::info FLW 75 "$sharpened clock nets buffered at their sinks"
 
 # ------------------------------------------------------------------------------
-# Lockup latches into rising-edge flops
+# Lockup latches into flops of the other edge
 # ------------------------------------------------------------------------------
 
 # A lockup latch behind a falling-edge flop opens on the rising tester edge,
-# the same edge at which a rising-edge flop after it captures. Its hold then
-# rests on the two trees' latencies, and behind the TAP's tdo flop it missed
-# by 0.58 ns in shift mode (run signoff-2). Three delay cells after each such
-# latch give about 0.7 ns at the fast corner, with 40 ns of shift period to
-# spare.
+# the same edge at which a rising-edge flop after it captures, and one behind
+# a rising-edge flop opens with the capture of a falling-edge flop after it.
+# Its hold then rests on the two trees' latencies. Behind the TAP's tdo flop
+# it missed by 0.58 ns (run signoff-2), and from the ring into bank 1's
+# falling-edge input registers by 1.10 ns at the slow corner (run signoff-5),
+# both in shift mode. Three delay cells after each such latch give about
+# 0.7 ns at the fast corner, with 40 ns of shift period to spare.
 proc add_delay {latch count} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
@@ -211,12 +213,15 @@ set delayed 0
 while {[gets $handle line] >= 0} {
     if {[string match "#*" $line]} continue
     lassign $line chain position name clock edge
-    if {$latch ne "" && $edge eq "rise"} {
+    if {$latch ne "" && $edge ne $latch_edge} {
         add_delay [$block findInst $latch] 3
         incr delayed
     }
     set latch ""
-    if {[string match scan_lockup_* $name] && $edge eq "fall"} { set latch $name }
+    if {[string match scan_lockup_* $name]} {
+        set latch      $name
+        set latch_edge $edge
+    }
 }
 close $handle
 utl::info FLW 73 "delay cells after $delayed lockup latches"
@@ -237,6 +242,7 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
+remove_buffer_chains 0.3
 repair_timing -hold  -hold_margin  0.05 -setup_margin 0.0 -repair_tns 100
 
 # ------------------------------------------------------------------------------

@@ -112,7 +112,7 @@ foreach entry [violating_drivers] {
         incr buffered [buffer_at_driver $inst $net_name]
     }
 }
-utl::info FLW 80 "$resized drivers of slew or capacitance misses resized, $buffered buffered at the driver"
+utl::info FLW 76 "$resized drivers of slew or capacitance misses resized, $buffered buffered at the driver"
 
 # ------------------------------------------------------------------------------
 # Setup and hold

@@ -32,7 +32,7 @@ file delete $markers
 pin_access
 global_route -congestion_iterations 30 -verbose -congestion_report_file $markers -allow_congestion
 set overflow_first [route_overflow $markers]
-utl::info FLW 60 "global route overflow $overflow_first before repair"
+utl::info FLW 66 "global route overflow $overflow_first before repair"
 
 # ------------------------------------------------------------------------------
 # Repair on the routed wires
@@ -61,12 +61,7 @@ repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 reroute_changed $markers
 
 repair_timing -setup -setup_margin $setup_margin(route) -repair_tns 100
-set chains [buffer_chains]
-utl::info FLW 62 "removing [llength $chains] buffers that start chains of four or more"
-if {[llength $chains]} {
-    remove_buffers {*}$chains
-    repair_timing -setup -setup_margin $setup_margin(route) -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
-}
+remove_buffer_chains $setup_margin(route)
 reroute_changed $markers
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -repair_tns 100

@@ -282,7 +282,8 @@ proc free_lockup_setup {} {
 }
 
 # Buffer repair can string single-fanout buffers into a delay line on one
-# path (21 of them on the forward search's word path in one run). The first
+# path (21 of them on the forward search's word path in one run, 23 in the
+# eco stage of route-5). The first
 # buffer of every chain of four and more is named, so that the chains come
 # out and the paths are repaired again without buffers.
 proc buffer_chains {} {
@@ -302,6 +303,15 @@ proc buffer_chains {} {
         if {$length >= 4} { lappend names [$inst getName] }
     }
     return $names
+}
+
+proc remove_buffer_chains {setup_margin} {
+    set chains [buffer_chains]
+    utl::info FLW 65 "removing [llength $chains] buffers that start chains of four or more"
+    if {[llength $chains]} {
+        remove_buffers {*}$chains
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+    }
 }
 
 proc save_stage {stage} {
