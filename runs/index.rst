@@ -137,14 +137,14 @@ session with both corners loaded, the row says so.
      - 2,104,010 with SRAMs after the tree
      - ``route_3.rst``
    * - route-5
-     - clock tree, without the SRAM output register placement
-     - +0.163 after the tree (both corners)
-     - not recorded
-     - not run
-     - not known
-     - not run
-     - 2,111,701 with SRAMs after the tree
-     - ``route_3.rst``
+     - final database, GDS and hand-off views, without the SRAM output register placement
+     - -0.186 (extracted, both corners; sign-off reads the same)
+     - -0.209 (extracted, both corners)
+     - shift and capture -1.099 in sign-off
+     - 0 before and after repair
+     - 0 router markers, 0 antenna nets
+     - 2,124,948 with SRAMs (59.1%)
+     - ``route_3.rst``, ``route_5.rst``
 
 2. Other Records
 ================

@@ -98,8 +98,9 @@ record was written, so its overflow is not known.
 Route-5 is route-4 with the global placement stage of the commit before the
 SRAM output registers were placed (``2e661ca~1``), to tell how much of the
 channel's load those registers bring. It ran with 4 threads from global
-placement, in a checkout and build folder of its own, and was stopped with
-the session after the clock tree.
+placement, in a checkout and build folder of its own. Its global route
+ended in the same session with no overflow; the rest of the run is
+recorded in ``route_5.rst``.
 
 =============================  ===========  ============  =============  ==============
 Stage                          Setup (ns)   Slew misses   Capacitance    Design area
@@ -114,6 +115,7 @@ Clock tree, after repair       +0.163       15            12             2,111,7
 The legalisation after the tree needed no wider pass. Pair D's channel holds
 19,048 um2 of cells against 24,357 in route-4, its densest bin 95%, and
 the capture registers lie outside it. The wrappers' input and collar
-registers alone still cover half of the channel. Neither route-4 nor
-route-5 reached the end of its global route in this session.
+registers alone still cover half of the channel. The global route of
+route-4 did not end in this session, and that of route-5 ended with no
+overflow (``route_5.rst``).
 

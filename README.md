@@ -11,15 +11,15 @@ as one flat level, `cpmd_chip`, with ten SRAMs and a ring of 58 pads.
 
 ![routed chip](runs/layout_routed.png)
 
-The picture shows the final database of run eco-3, built from the RTL of
-the first freeze. The design is **not signed off**: only the sign-off
-command's verdict SIGNOFF PASS counts, and its last whole run, signoff-4
-at commit a34d373, gave SIGNOFF OPEN. Since then the RTL has changed twice
-for reasons from that run and from the design review, and the chip is
-being rebuilt from it (runs route-3 to route-5 below). Until that build
-is routed and signed off, the layout figures below are those of run
-signoff-4 on the old RTL, and every figure names its run. Function figures
-come from run function-2 at commit d345ff6 on the RTL of the second freeze.
+The picture shows the final database of run route-5, the first routed
+build of the RTL of the second freeze. The design is **not signed off**:
+only the sign-off command's verdict SIGNOFF PASS counts, and its whole run
+on that build, signoff-5 at commit 74084b7, gave SIGNOFF FAIL: apart from the open items below, only the
+stale pending row of the electrical check (which now passes) and one clock
+pin without a row failed, and with the present pending list those two
+checks read PASS and OPEN (`runs/signoff_5.rst`). Every figure
+below names its run. Function figures come from run function-3 (commit
+971bc64) and, where the table says so, from signoff-5.
 
 **RTL freeze**: the RTL is frozen again at commit b36476d, after two
 reasoned changes listed in `doc/spec.rst`, section 1: the symbol LLRs of
@@ -28,47 +28,53 @@ that crossed the core in one cycle in run signoff-4.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 32 cycles per symbol | 32 | function-2 (bench workload) |
-| Latency, sample to LLR | at most 400 symbol periods | 263 for a regular pair, 284 at most over all runs | function-2 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 runs pass, 98.43% lines, 97.48% branches, 27 of 30 and 19 of 20 | function-2 |
+| Throughput | 32 cycles per symbol | 32 | signoff-5 (bench workload) |
+| Latency, sample to LLR | at most 400 symbol periods | 263 for a regular pair, 284 at most over all runs | signoff-5, function-2 |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 runs pass, 98.43% lines, 97.48% branches, 27 of 30 and 19 of 20 | function-3, signoff-5 |
 | LLR quality at the window end | slots 126 and 127 within a factor of two of the interior | 1.04 and 1.11 times the interior's bit error rate at 14 dB (216 times for slot 127 before) | model quality (`runs/model_quality.rst`) |
-| Standard cells (LANES = 4) | about 32,000 (estimate) | 120,263 with pads and macros after ORFS synthesis of the second freeze (114,731 before) | route-3 |
-| Gate-level bench from random starts | every run passes | all 8 runs pass on both netlists (first freeze) | signoff-4 |
-| Setup, every mode and corner | WNS 0 | func and bist at the slow corner -0.939 ns at 65 endpoints (first freeze); second freeze not routed yet | signoff-4 |
-| Hold, recovery and removal, every mode and corner | WNS 0 | all pass (hold +0.075 ns, first freeze) | signoff-4 |
-| Slew, capacitance, fanout | within Liberty and the SDC | 19 slew and 31 capacitance misses at the slow corner (first freeze); on that database buffers at weak drivers leave none but the tdo pad, which is now timed into 9 pF | signoff-4, eco-4 |
-| Utilization of the reachable core | 53% | 58% after the clock tree of the second freeze (54.3% in the final layout of the first) | route-3, eco-3 |
-| Global-route overflow | none | 9,129 with the SRAM output registers piled at their pins (second freeze); 0 on the first freeze | route-3, route-2 |
-| Antenna, DRC, LVS, power and drop | clean, 1.6% drop | all pass on the first freeze, 132.9 mW | signoff-4 |
-| Routing, grid, placement, macros | clean | all pass but the ports on the bond pads' TopMetal2, a tool item | signoff-4 |
-| Scan | 8 chains within one flop, lockup at every change of clock or edge | 6 x 1,240 and 2 x 1,239 flops with 25 lockups (second freeze, placed); flush, random pattern and capture through all 8 chains on the final netlist of the first freeze | route-4 (scripts/check_floorplan.tcl), netlist-sim on eco-3 |
-| BIST through the TAP | every SRAM passes, a stuck bit fails | all 10 pass, a stuck bit fails its SRAM alone, IDCODE and BYPASS read back (first freeze netlist) | netlist-sim on eco-3 |
-| Hand-off views | read back by their receivers' tools | LEF, GDS, Liberty, netlist, SPEF and SDC read back; slacks within 0.087 ns of sign-off's | handoff-check on eco-3 |
+| Standard cells (LANES = 4) | about 32,000 (estimate) | 120,204 after synthesis, of which 61,771 ABC buffers that the floorplan stage removes, leaving 58,433 (per unit in `doc/spec.rst`, section 1) | route-5 (`make unit-cells`) |
+| Gate-level bench from random starts | every run passes | 22 of 22 items pass on both netlists | signoff-5 |
+| Setup, every mode and corner | WNS 0 | func and bist at the slow corner -0.186 ns at 2 endpoints (timer to the forward search's write word); other modes met | signoff-5 |
+| Hold, recovery and removal, every mode and corner | WNS 0 | func and bist met; shift and capture hold -1.099 ns at 2 scan data pins behind one lockup latch | signoff-5 |
+| Slew, capacitance, fanout | within Liberty and the SDC | all pass, tdo timed into 9 pF | signoff-5 |
+| Clock pin slew | at most 150 ps | 274 ps at one of 9,943 clock pins (typical corner) | signoff-5 |
+| Utilization of the reachable core | 53% | 59.1% (1,301,888 of 2,204,002 um2) | route-5 (`make measure`) |
+| Global-route overflow | none | 0 before and after repair | route-5 |
+| Antenna, DRC, LVS, power and drop | clean, 1.6% drop | antenna, DRC (kit decks, extra rules left out above 10,000 cells), LVS, grid, power 144.3 mW and static drop pass; BIST drop estimate 1.21% (VDD) | signoff-5 |
+| Routing, grid, placement, macros | clean | all pass but the ports on the bond pads' TopMetal2, a tool item | signoff-5 |
+| Scan | 8 chains within one flop, lockup at every change of clock or edge, shift and capture through every chain | 6 x 1,240 and 2 x 1,239 flops with 25 lockups; flush and random pattern through all 8 chains with 0 bits wrong; the capture cycle differs in no bit, but chain 0 holds 126 unknown captured bits of 1,242 against at most 10% (a listed miss) | netlist-sim on route-5 |
+| BIST through the TAP | every SRAM passes, a stuck bit fails | all 10 pass in 25,960 core cycles, a stuck bit fails its SRAM alone, IDCODE 0x1C3D0001 and BYPASS read back, no unknown output after reset | netlist-sim on route-5 |
+| Hand-off views | read back by their receivers' tools | LEF, GDS, Liberty (sample bus checks included), netlist, SPEF and SDC read back; the 24 worst slacks within 0.028 ns of sign-off's; the bad views fail | handoff-check on route-5 |
 | Outline at RTL freeze | die area at most 7,193,200 um2 | core 1,972 um, die 2,682 um square (7,193,124 um2) | place-3, specification 10.5 |
 
 ## Status
 
 Closed: the specification, interface and integration notes (`doc/`), the
-design review with the review of the window-end change (R19 to R26), the
-bit-accurate model and its LLR quality by slot and by occupancy, the RTL of
-the second freeze with the ten-run bench that passes sign-off's function
-checks (run function-2), the four mode constraints with TDO timed into 9 pF,
-the flow from synthesis to a routed, filled and sealed GDS with its
-hand-off views and their read-back, the repair stages on the routed
-database with their shared procedures, and the test procedure
-(`doc/test_procedure.rst`) that `make netlist-sim` follows.
+design review (R1 to R27), the bit-accurate model and its LLR quality by
+slot and by occupancy, the RTL of the second freeze with the eleven-run
+bench that passes sign-off's function checks (run function-3), the four
+mode constraints with TDO timed into 9 pF, the flow from synthesis to a
+routed, filled and sealed GDS of the second freeze with no global-route
+overflow (run route-5), the hand-off views with setup and hold of the
+sample bus in the Liberty, reproducible checksums and their read-back, the
+test procedure (`doc/test_procedure.rst`) that `make netlist-sim` follows,
+and the cell count per unit (`make unit-cells`).
 
-Open, each in `signoff/pending`: setup and the electrical rules until the
-second freeze is routed and signed off, where the first build overflowed at
-global route (run route-3) because the SRAM output registers crowded bank
-pair D's channel, and the next two builds (route-4, route-5) reached the
-clock tree with setup met there but no global route in this session; the
-utilization of 58% against 53%, which the locked outline can't give (53%
-needs a die of about 2,745 um); the ports on the bond pads, which sign-off
-counts as nets above Metal5 (a tool item, with the project's routing layer
-check standing in). The global-route estimate lies up to 0.78 ns from the
-extraction on the 20 worst paths, against a target of 0.15 ns (run est-1).
-Release 1.0 has not been made.
+Open, each in `signoff/pending` where sign-off judges it: setup at 2
+endpoints (-0.186 ns), on a path where the eco stage had strung 22 buffers
+in series (the eco stage now removes such chains, as the global route stage
+does, but no whole build has run with it); shift and capture hold at 2 scan
+data pins behind a lockup latch into falling-edge registers (-1.099 ns);
+one clock pin at 274 ps of slew; the utilization of 59.1% against 53%,
+which the locked outline can't give (53% needs a die of about 2,790 um);
+the ports on the bond pads, which sign-off counts as nets above Metal5 (a
+tool item, with the project's routing layer check standing in, seen again
+with signoff 1.6d). Outside sign-off: the scan capture check of
+`make netlist-sim` fails on chain 0 for unknown captured bits; the
+global-route estimate lies up to 0.222 ns from the extraction on the 20
+worst paths timed alike, against a target of 0.15 ns, and the 20 worst
+extracted paths are not timed before the detailed route because the tree
+builder clones the clock mux (run est-2). Release 1.0 has not been made.
 
 ## Layout of the repository
 
@@ -106,7 +112,8 @@ check and the entry check of the detailed route on its bad inputs.
 `make signoff` builds every stage to the GDS and the hand-off views, runs
 the whole sign-off, the netlist simulations of the test procedure
 (`make netlist-sim`), the read-back of the hand-off views
-(`make handoff-check`) and the layout measurements (`make measure`); it
+(`make handoff-check`), the layout measurements (`make measure`) and the
+cell count per unit (`make unit-cells`); it
 takes hours and runs outside CI. Each stage is redone only when the content of its inputs changes.
 `make place` builds the placed database alone, and `tb/run.sh` runs the
 bench quickly outside sign-off.
