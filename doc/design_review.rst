@@ -381,8 +381,11 @@ function-2).
        from it before the RTL changes.
      - Synthesis of the changed RTL: 120,263 cells and 9,918 flops with pads
        and macros, against 114,731 and 8,613 before the window-end change
-       and the bank bus registers. The outline stays as frozen, and the
-       utilization it gives is listed in the README. Open.
+       and the bank bus registers. The unit table of section 1 now carries
+       the synthesized count per unit (58,433 cells without the ABC
+       buffers, run route-5). The outline stays as frozen, and the final
+       layout of run route-5 takes 59.1% of the reachable core against 53%.
+       Open.
    * - R24
      - Traffic pauses after slot 40 of window w and resumes at slot 90 of the
        same window. Section 2.9 joins both parts into one trellis, so slots
