@@ -282,8 +282,12 @@ Control outputs unknown after ``rst_n``        none in 600 ``clk`` cycles
 
 A chain passes the capture check only if at most a tenth of its captured
 bits are unknown. Chain 0 holds 126 unknown bits of 1,242 (chains 1 and 2
-hold 13 and 37), so ``make netlist-sim`` fails on it. Which registers
-capture the unknown values was not traced on this database.
+hold 13 and 37), so ``make netlist-sim`` fails on it. Counted back from the
+unload cycle to the chain position (to within the lockup offsets), 84 of
+the 126 lie on the output registers of banks 1 and 2 (``dout``), which
+capture SRAM words that Icarus starts unknown, and most of the rest on
+bank input and collar registers. A capture pattern after a BIST run, which
+leaves every SRAM word known, would judge those bits.
 
 Icarus starts every SRAM word unknown, so bits captured from an SRAM read
 can be unknown there, and they are not compared. Each check is shown to fail

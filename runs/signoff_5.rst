@@ -100,8 +100,10 @@ Check                     Result
                           1,242, over the check's limit of 10%, so the target
                           fails (chains 1 and 2: 13 and 37 unknown). IDCODE,
                           BYPASS, BIST on all ten SRAMs, the stuck-bit case
-                          and the four-state reset check pass. The source of
-                          the unknown bits was not traced in this run.
+                          and the four-state reset check pass. Counted back to
+                          chain positions, 84 of the 126 are the output
+                          registers of banks 1 and 2, which capture SRAM
+                          words that Icarus starts unknown.
 ``make measure``          6 of 7: utilization 59.1% of the reachable core
                           against the band around 53%; BIST drop estimate
                           1.213% (VDD) and 1.187% (VSS) at 125.79 mW
