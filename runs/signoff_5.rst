@@ -85,7 +85,10 @@ database with the pending list of this record's commit::
 
 With that list every failure of signoff-5 stands under a pending row, so
 the whole run would read SIGNOFF OPEN; it has not been run again whole.
-The cause of the one slow clock edge was not traced.
+The slow clock edge is that of a register hung on a trunk net of the
+``clk`` tree (``clknet_8_163__leaf_clk_core_regs``, which also drives four
+leaf buffers), about 155 um above its driver. The eco stage sharpens leaf
+nets with slow edges, not trunk nets, so it was left.
 
 5. Project Checks on the Same Database
 ======================================
