@@ -193,13 +193,14 @@ handoff-check-bad: $(HANDOFF)/manifest.txt
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Every stage to the GDS, the whole sign-off run, then the project's own
+# Every stage to the GDS, the whole sign-off run, whose figures it writes
+# into runs/signoff.csv, then the project's own
 # netlist simulations, the read-back of the hand-off views and the layout
 # measurements and the cell count per unit. Each part runs even when one
 # before it fails, and the target fails if any did.
 signoff: gds handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff | tee $(BUILD)/logs/signoff.log || status=1; \
+	signoff run signoff/$(DESIGN).toml --record --out $(BUILD)/signoff | tee $(BUILD)/logs/signoff.log || status=1; \
 	$(MAKE) --no-print-directory netlist-sim || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory handoff-check-bad || status=1; \
