@@ -100,8 +100,11 @@ data pins, one clock pin at 274 ps of slew, DRC and LVS clean.
 - The eco stage strung rebuffers into delay lines, as the global route
   stage once did. ``remove_buffer_chains`` now serves both stages. A test of
   the eco stage with it on this run's detailed route (4 threads, run eco-5)
-  removed 24 chain buffers; its route had not ended when this record was
-  written.
+  removed 24 chain buffers, routed 833 changed nets and two antenna rounds
+  (32, 1, 0 nets), and read +0.008 ns setup (TNS 0) at its closing
+  extraction, against -0.222 ns after route-5's own eco stage. Its hold
+  figure (-0.702 ns) is the LLR outputs' two-corner reading described
+  above. eco_size and sign-off were not run on it.
 - Lockup latches behind rising-edge flops into falling-edge flops now get
   delay cells too (20 latches on this chain map instead of 14), not yet run
   through a build.

@@ -63,7 +63,8 @@ and the cell count per unit (`make unit-cells`).
 Open, each in `signoff/pending` where sign-off judges it: setup at 2
 endpoints (-0.186 ns), on a path where the eco stage had strung 22 buffers
 in series (the eco stage now removes such chains, as the global route stage
-does, but no whole build has run with it); shift and capture hold at 2 scan
+does; on route-5's detailed route it then read +0.008 ns at its closing
+extraction, run eco-5, but no whole build has run with it); shift and capture hold at 2 scan
 data pins behind a lockup latch into falling-edge registers (-1.099 ns);
 one clock pin at 274 ps of slew; the utilization of 59.1% against 53%,
 which the locked outline can't give (53% needs a die of about 2,790 um);
