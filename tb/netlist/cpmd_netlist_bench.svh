@@ -105,7 +105,7 @@ localparam int     BIST_BITS      = 12;
 
 // Pin timing, in ns
 localparam real    PIN_DRIVE_NS   = 31.3;
-localparam real    TDO_STROBE_NS  = 20.0;
+localparam real    TDO_STROBE_NS  = 40.0;
 localparam real    TRST_LOW_NS    = 119.9;
 localparam real    RESET_LOW_NS   = 199.3;
 
