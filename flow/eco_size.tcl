@@ -68,8 +68,13 @@ proc violating_drivers {} {
             if {![llength $net]} continue
             foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
                 set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-                if {[$inst isPad] || [[$inst getMaster] isBlock]} continue
-                dict set drivers [$inst getName] [list $inst [get_full_name $net]]
+                if {[$inst isPad]} continue
+                if {[[$inst getMaster] isBlock]} {
+                    set iterm [sta::sta_to_db_pin $driver]
+                    dict set drivers [get_full_name $driver] [list $inst [get_full_name $net] $iterm]
+                } else {
+                    dict set drivers [$inst getName] [list $inst [get_full_name $net] ""]
+                }
             }
         }
     }
@@ -79,19 +84,53 @@ proc violating_drivers {} {
 # A driver that has no larger size keeps only a short stub: a buffer placed
 # on it takes over every load of the extracted net. The o21ai_1 behind
 # wire6014 drove 380 fF with 5.6 ns edges (run signoff-4).
-proc buffer_at_driver {inst net_name} {
+#
+# An SRAM output has no other size either. Its buffer is placed outside the
+# macro's halo, in front of the pin's own edge, so that the pin drives only
+# the stub across the halo: bank 3's A_DOUT[59] and A_DOUT[9] drove 72.66 and
+# 70.63 fF of routed wire against the macro's 64 fF limit (run release-1.0).
+proc outside_pin {inst iterm} {
+    set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach  [expr {round(12.0 * $dbu)}]
+    set box    [$inst getBBox]
+    set pin    [$iterm getBBox]
+    set x      [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y      [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gaps   [dict create \
+        bottom [expr {$y - [$box yMin]}] top   [expr {[$box yMax] - $y}] \
+        left   [expr {$x - [$box xMin]}] right [expr {[$box xMax] - $x}]]
+    set edge   [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    switch $edge {
+        bottom { set y [expr {[$box yMin] - $reach}] }
+        top    { set y [expr {[$box yMax] + $reach}] }
+        left   { set x [expr {[$box xMin] - $reach}] }
+        right  { set x [expr {[$box xMax] + $reach}] }
+    }
+    return [list $x $y]
+}
+
+proc buffer_at_driver {inst net_name {output ""}} {
     set block  [ord::get_db_block]
     set net    [$block findNet $net_name]
     if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} { return 0 }
-    set output ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $inst && [$iterm isOutputSignal]} { set output $iterm }
+    if {$output eq ""} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst && [$iterm isOutputSignal]} { set output $iterm }
+        }
     }
     if {$output eq ""} { return 0 }
-    set name   "[$inst getName]_drive"
+    if {[[$inst getMaster] isBlock]} {
+        set pin_name [string map {[ _ ] _} [[$output getMTerm] getName]]
+        set name     "[$inst getName]_${pin_name}drive"
+        set location [outside_pin $inst $output]
+    } else {
+        set name     "[$inst getName]_drive"
+        set location [$inst getLocation]
+    }
+    utl::info FLW 77 "[$inst getName]/[[$output getMTerm] getName]: buffered at the driver as $name"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
     set stub   [odb::dbNet_create $block $name]
-    $buffer setLocation {*}[$inst getLocation]
+    $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     $output disconnect
     $output connect $stub
@@ -103,13 +142,14 @@ proc buffer_at_driver {inst net_name} {
 set resized  0
 set buffered 0
 foreach entry [violating_drivers] {
-    lassign $entry inst net_name
-    set bigger [largest_drive [$inst getMaster]]
+    lassign $entry inst net_name iterm
+    set bigger ""
+    if {$iterm eq ""} { set bigger [largest_drive [$inst getMaster]] }
     if {$bigger ne ""} {
         $inst swapMaster $bigger
         incr resized
     } else {
-        incr buffered [buffer_at_driver $inst $net_name]
+        incr buffered [buffer_at_driver $inst $net_name $iterm]
     }
 }
 utl::info FLW 76 "$resized drivers of slew or capacitance misses resized, $buffered buffered at the driver"
