@@ -139,10 +139,63 @@ proc buffer_at_driver {inst net_name {output ""}} {
     return 1
 }
 
+# The SRAMs' Liberty gives the output limit (64 fF) on the A_DOUT bus, and
+# the flow's OpenSTA does not carry a bus's limit to its bits, so
+# report_check_types never names these pins while sign-off does. Each
+# macro output is therefore held here to its bus's limit read from the slow
+# Liberty, less 10%: on the eco database of run release-1.1 the flow's
+# extraction read bank 3's A_DOUT[59] at 68.36 fF where sign-off read 72.66
+# fF on the same wires (run release-1.0), 6% more.
+proc bus_limits {} {
+    set limits [dict create]
+    foreach lib $::corner_libs(slow) {
+        set handle [open $lib]
+        set text [read $handle]
+        close $handle
+        if {![regexp {\mcell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell]} continue
+        foreach {- bus limit} [regexp -all -inline {\mbus\s*\(\s*(\w+)\s*\)\s*\{[^{}]*?max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {
+            dict set limits $cell $bus $limit
+        }
+    }
+    return $limits
+}
+
+proc loaded_macro_outputs {margin} {
+    set limits [bus_limits]
+    set found  {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isPad] || ![[$inst getMaster] isBlock]} continue
+        set cell [[$inst getMaster] getName]
+        if {![dict exists $limits $cell]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [[$iterm getMTerm] getName]
+            if {![regexp {^(\w+)\[} $pin -> bus] || ![dict exists $limits $cell $bus]} continue
+            set net_name [[$iterm getNet] getName]
+            sta::redirect_string_begin
+            report_net -corner slow -digits 5 $net_name
+            set report [sta::redirect_string_end]
+            if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $report -> low high]} {
+                utl::error FLW 78 "no capacitance reported for $net_name"
+            }
+            if {$high eq ""} { set high $low }
+            set limit [dict get $limits $cell $bus]
+            if {$high > $limit * (1.0 - $margin)} {
+                utl::info FLW 79 "[$inst getName]/$pin drives [format %.4f $high] pF against [format %.4f $limit] pF less [expr {round($margin * 100)}]%"
+                lappend found [list $inst $net_name $iterm]
+            }
+        }
+    }
+    return $found
+}
+
 set resized  0
 set buffered 0
-foreach entry [violating_drivers] {
+set handled  [dict create]
+foreach entry [concat [violating_drivers] [loaded_macro_outputs 0.10]] {
     lassign $entry inst net_name iterm
+    if {[dict exists $handled $net_name]} continue
+    dict set handled $net_name 1
     set bigger ""
     if {$iterm eq ""} { set bigger [largest_drive [$inst getMaster]] }
     if {$bigger ne ""} {
