@@ -18,9 +18,10 @@ ports, registers and protocols are given in the interface specification, and
 the design in the specification. These notes cover what the board and the
 test floor need.
 
-The figures in these notes come from the final database of run route-5 and
-from its sign-off run signoff-5, and each names its run. The design is not
-signed off (section 9).
+The figures in these notes come from release 1.1 (run release-1.1): its
+final database, its hand-off views, its whole sign-off run and the
+project's checks on the same database. Each figure names its run. The
+design is not signed off (section 9).
 
 
 2. Hand-off Views
@@ -103,8 +104,9 @@ coordinates, with the origin at the southwest corner of the die. Every pad
 cell is 80 um wide and 180 um deep. Its bond pad, a 70 um square opening on
 TopMetal2 that is also the pin of the LEF view, lies on the same axis with
 its centre 105 um from the die edge. The positions were queried from the
-final database of run route-5, and the release build keeps the same pad
-ring.
+final database of run route-5; the release build keeps the same pad ring
+and floorplan, and ``make measure`` on it finds every signal pad on its
+planned edge (run release-1.1).
 
 ======  ======  ==================  ========================  ========  ========
 Side    Order   Port or supply      Cell                      x (um)    y (um)
@@ -206,18 +208,19 @@ core supply pad must be bonded for the drop figures of section 3.5 to hold.
 3.4 Power
 ---------
 
-Power at full rate comes from the power check of run signoff-5. It uses the
+Power at full rate comes from the power check of the whole sign-off run of
+release 1.1. It uses the
 activity of the bench's sustained workload on the final netlist, which
 runs at full rate, in the func mode at the typical corner. The activity comes from a run without cell delays, so glitch power
 is left out. The figures are listed below.
 
 =======================================  ===========
-Figure (signoff-5, typical corner)       Power (mW)
+Figure (release-1.1, typical corner)     Power (mW)
 =======================================  ===========
-Total at full rate                       144.32
+Total at full rate                       144.30
 Clock network                            56.16
-Registers                                59.96
-Combinational logic                      22.83
+Registers                                59.95
+Combinational logic                      22.82
 SRAMs                                    1.15
 Pad cells                                4.22
 Leakage, included above                  0.02
@@ -228,7 +231,7 @@ banks in detection (specification, section 9.3), and the difference has not
 been explained.
 
 The BIST tests two SRAMs at a time, and its power is an estimate of
-``make measure`` on the database of route-5. It sets the engine, the
+``make measure`` on the final database of release 1.1. It sets the engine, the
 collars, the active wrappers and the divider to 0.5 toggles per core cycle,
 takes the access energy of the active SRAMs from the kit's typical Liberty
 views, and holds every other register and input still with the clocks
@@ -236,10 +239,10 @@ running. The estimates are listed below. No power run of a simulated BIST
 has been made.
 
 =======================================  ===========
-Group (route-5, estimate, typical)       Core (mW)
+Group (release-1.1, estimate, typical)   Core (mW)
 =======================================  ===========
 Sample store and reorder memory          116.86
-Any pair of reference banks              125.79
+Any pair of reference banks              125.80
 =======================================  ===========
 
 The pads' own share of 2.69 mW is left out of the BIST figures. The current
@@ -249,7 +252,7 @@ neither is an order between the core and IO supplies.
 3.5 Static drop
 ---------------
 
-The grid is sized for 1.25 times the full-rate power, 180.40 mW, at a static
+The grid is sized for 1.25 times the full-rate power, 180.38 mW, at a static
 drop of 2% per rail. Both analyses below take the supply pads as ideal
 sources on their TopMetal2 pins and leave out the pads' own current. IOVDD
 and IOVSS feed no core cell and are not analysed. The drops are listed below.
@@ -257,17 +260,17 @@ and IOVSS feed no core cell and are not analysed. The drops are listed below.
 ==================================  ===========  ===========  ======  ==========
 Case                                Drop (mV)    Drop (%)     Limit   Run
 ==================================  ===========  ===========  ======  ==========
-VDD at full rate (144.32 mW)        10.7         0.888        1.6%    signoff-5
-VSS at full rate (144.32 mW)        9.08         0.757        1.6%    signoff-5
-VDD at BIST, banks 6 and 7          14.56        1.213        2.0%    route-5,
-(125.79 mW)                                                           estimate
-VSS at BIST, banks 4 and 5          14.24        1.187        2.0%    route-5,
-(125.79 mW)                                                           estimate
+VDD at full rate (144.30 mW)        10.7         0.888        1.6%    release-1.1
+VSS at full rate (144.30 mW)        9.08         0.757        1.6%    release-1.1
+VDD at BIST, banks 6 and 7          14.56        1.213        2.0%    release-1.1,
+(125.80 mW)                                                           estimate
+VSS at BIST, banks 4 and 5          14.24        1.187        2.0%    release-1.1,
+(125.80 mW)                                                           estimate
 ==================================  ===========  ===========  ======  ==========
 
 The limit of 1.6% at full rate is the 2% limit scaled to the workload power,
 because static drop scales with current. Scaled up by 1.25 the VDD figure of
-signoff-5 is 1.11%. The BIST figures come from the project's own estimate,
+release-1.1 is 1.11%. The BIST figures come from the project's own estimate,
 not from the sign-off command.
 
 
@@ -517,11 +520,9 @@ faces the notch itself.
 9. Known Limitations
 ====================
 
-The design is not signed off. The whole sign-off run signoff-5 on the
-database of route-5 gave SIGNOFF FAIL. With the present pending list every
-failure of that run stands under a pending row, and a rerun of the two
-checks concerned read PASS and OPEN, but the whole run has not been repeated.
-The items that an integrator or a test engineer must know are listed below.
+The design is not signed off. The whole sign-off run of release 1.1 (run
+release-1.1) gave SIGNOFF OPEN: 27 checks passed, and the two open ones, electrical and routing, stand under their rows of the pending list. The items that an integrator or a test
+engineer must know are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -531,40 +532,33 @@ The items that an integrator or a test engineer must know are listed below.
      - Figure
      - Run
      - Effect
-   * - Setup, func and bist modes
-     - -0.186 ns at 2 of 21,208 endpoints at the slow corner (TNS
-       -0.209 ns), from the forward search's timer to its write word.
-       The typical corner has +1.562 ns and the fast corner +2.286 ns
-     - signoff-5
-     - 133 MHz is not met at 1.08 V and 125 C on these two paths
-   * - Hold, shift and capture modes
-     - -1.099 ns (slow), -0.780 ns (typical), -0.590 ns (fast) at 2 scan
-       data pins of bank 1's falling-edge input registers, behind lockup
-       latch ``scan_lockup_0_3`` (chain 0, position 858)
-     - signoff-5
-     - A slower tester clock does not help a hold miss, so chain 0 can
-       shift wrongly on silicon. The netlist simulation runs without cell
-       delays and cannot show it
-   * - Clock slew
-     - 274 ps at the clock pin of ``u_ref_bank_3.dout[31]`` at the
-       typical corner in every mode, against 150 ps, one of 9,943 clock pins
-     - signoff-5
-     - Setup and hold of that register pass with that edge
+   * - Timing
+     - Setup met in every mode and corner: worst +0.0279 ns in the
+       func and bist modes at the slow corner, +0.2584 ns in shift
+       and capture. Hold met: worst +0.0485 ns at the fast corner. Clock
+       slew met at every clock pin
+     - release-1.1
+     - 133 MHz holds at 1.08 V and 125 C with little margin on the path
+       from bank 3's SRAM to its read register
+   * - Slew and capacitance
+     - Every SRAM output lies within its 64 fF limit. Three other drivers miss at the slow corner: ``fanout7933`` (``sg13g2_buf_1``) drives 344.42 fF against 300 fF (310.08 fF at typical), the output of ``_204919_`` (``sg13g2_nand2_1``) switches in 2.521 ns against 2.507 ns with its loads up to 2.529 ns, and bank 2's ``A_ADDR[2]`` sees 0.597 ns against 0.595 ns
+     - release-1.1
+     - Setup and hold of every path through them pass in every mode and corner; the cells run outside their characterized range by up to 15% of load and 1% of edge at 1.08 V and 125 C
    * - Routing layers
-     - The 40 signal ports on the bond pads' TopMetal2 are counted as nets
-       above Metal5
-     - signoff-5
+     - The 40 signal ports on the bond pads' TopMetal2 are counted by the
+       sign-off command as nets above Metal5
+     - release-1.1
      - A fault of the check. No signal wire lies above Metal5, and the LEF
        pins are the bond pad openings
    * - Scan capture check
-     - A capture pattern without a BIST run before it leaves 126 of the
-       1,242 captured bits of chain 0 unknown (chains 1 and 2, 13 and 37),
-       against at most a tenth. No bit differs from the reference
-     - route-5, ``make netlist-sim``
+     - A capture pattern without a BIST run before it leaves 126
+       of the 1,242 captured bits of chain 0 unknown, against at most a
+       tenth. No bit differs from the reference
+     - release-1.1, ``make netlist-sim``
      - The check fails and stays listed. After a BIST run every SRAM word
-       is known, and the same pattern leaves no bit unknown in 9,932, so
-       the tester runs the BIST before the first capture pattern and masks
-       what the simulation still leaves unknown
+       is known, and the same pattern leaves no bits unknown
+       in 9,932, so the tester runs the BIST before the first capture
+       pattern and masks what the simulation still leaves unknown
    * - Scan fault coverage
      - Not known. No patterns beyond the flush, random shift and one
        capture pattern are generated
@@ -575,35 +569,27 @@ The items that an integrator or a test engineer must know are listed below.
      - Constraints
      - A heavier TDO net needs a board buffer (section 4.3)
    * - Utilization
-     - 59.1% of the reachable core (1,301,888 of 2,204,002 um2) against
-       53%. The locked die area cannot give 53%, which needs a die of about
-       2,790 um
-     - route-5, ``make measure``
+     - 59.1% of the reachable core (1,302,322 of 2,204,002 um2) against 53%. The
+       locked die area cannot give 53%, which needs a core of about 2,046
+       um and a die of about 2,756 um (specification, section 10.5)
+     - release-1.1, ``make measure``
      - Less room for later ECO cells than planned
    * - Cell count
      - About 32,000 at the first estimate. 120,204 after synthesis, of
        which 61,771 ABC buffers that the floorplan stage removes, leaving
-       58,433. The final layout holds 74,420 cells without fill, decap and
-       tap cells
-     - route-5, ``make unit-cells`` and ``make measure``
+       58,433
+     - release-1.1, ``make unit-cells``
      - Sizes and power from the first estimate are superseded by the
        measured figures of this note
    * - BIST power and drop
      - Estimates only (section 3.4)
-     - route-5, ``make measure``
+     - release-1.1, ``make measure``
      - No power run of a simulated BIST exists
    * - Supplies
      - No order between the core and IO supplies is analysed, and the IO
        supply current is not analysed
      - None
      - The supply order is left to the board design
-   * - Eco stage changes
-     - The eco stage now removes buffer chains and adds delay cells after
-       more lockup latches. On route-5's detailed route the first change
-       alone gave +0.008 ns of setup
-     - eco-5
-     - Not yet run through a whole build or judged by sign-off, so the
-       figures of this note do not include them
 
 The LLR quality at the ends of a window and the handling of lost samples
 are given in the specification, section 12.

@@ -40,7 +40,8 @@ specification applies to that one level.
 
 The units of the core are listed below, with the estimates at LANES = 4 and
 the standard cells that ``make unit-cells`` counts in the synthesized netlist
-of run route-5 (synthesis). Synthesis flattens the core and keeps the
+of the release build (run release-1.1; runs route-5 and release-1.0 gave
+the same 120,204 cells from the same RTL). Synthesis flattens the core and keeps the
 instance path only in the names of registers, macros and instantiated cells.
 Every other cell is counted with the unit whose registers or macros it
 drives, and where it drives several, with the unit that drives it. The wave
@@ -1164,15 +1165,26 @@ at once would draw about 77 mW, against about 5 mW for the eight banks in
 detection. One group draws at most about 19 mW in its banks.
 
 The measured run length is that of the tap run of the chip bench, from the
-start pulse in the core to done. The power of a group needs the power run of
-a routed layout, which is not made yet.
+start pulse in the core to done; the netlist simulation of the release build
+counts 25,960 cycles from the TAP instruction to done, the TAP's own cycles
+included. The power of a group is the estimate of ``make measure`` on the
+final database of the release build: it sets the engine, the collars, the
+active wrappers and the divider to 0.5 toggles per core cycle, takes the
+access energy of the active SRAMs from the kit's typical views, and holds
+every other register and input still with the clocks running. It is the
+core power of the whole chip during that group, not of the banks alone. No
+power run of a simulated BIST has been made.
 
-==========================================  ===========  ===========
+==========================================  ===========  ================
 Figure                                      Estimate     Measured
-==========================================  ===========  ===========
-Run length (cycles)                         26,000       25,611
-Power of the heaviest group (mW)                         not run
-==========================================  ===========  ===========
+==========================================  ===========  ================
+Run length (cycles), chip bench             26,000       25,611
+Run length (cycles), final netlist                       25,960
+Power of the heaviest group (mW), core                   125.80, estimate
+==========================================  ===========  ================
+
+The measured figures come from run release-1.1; the heaviest group is any
+pair of reference banks.
 
 The power of the heaviest group must stay below 1.25 times the workload power
 of section 10.6, which the grid is sized for.
@@ -1210,10 +1222,13 @@ rails run through the whole ring by abutment.
 -------------------
 
 A margin of 35 um between the pads and the core carries the core ring, which
-leaves a core of about 1,690 um square inside a 2.4 mm die. The core is
-L-shaped. Its northeast corner, half its width by a third of its height and
-so a sixth of its area (845 um by 563 um at a side of 1,690 um), is reserved
-for the digitizer and bandgap of the next revision. The notch holds no cell
+left a core of about 1,690 um square inside a 2.4 mm die in the first plan.
+The outline at RTL freeze (section 10.5) has a core of 1,972 um in a die of
+2,682 um; on the site grid the core is 1,971.36 um by 1,969.38 um. The core
+is L-shaped. Its northeast corner, half its width by a third of its height
+and so a sixth of its area, is reserved for the digitizer and bandgap of the
+next revision: 845 um by 563 um at the first plan's side of 1,690 um, and
+985.68 um by 656.46 um in the layout (integration notes, section 8). The notch holds no cell
 and no signal or clock wire. Only the TopMetal1 and TopMetal2 straps cross it.
 
 10.3 Macros
@@ -1378,6 +1393,15 @@ Die area (um2)                 5,856,400    7,075,600    7,193,100
 Utilization                    53%          54.9%        53%
 =============================  ===========  ===========  ===============
 
+The final layout of release 1.1 holds 1,302,322 um2 of cells, the clock
+tree, repair and the ECO stages included, in a reachable core of 2,204,002
+um2 (``make measure``, run release-1.1): 59.1%. The reasoned RTL changes after the freeze
+(section 1) and the repair of the routed layout account for the growth over
+the 1,170,928 um2 of run place-3. By the formula above, 53% at that cell
+area needs a core side of about 2,046 um and a die of about 2,756 um (7.60
+mm2), larger than the locked die area of 7,193,200 um2, so the outline stays
+as frozen and the utilization target stays open.
+
 10.6 Power grid
 ---------------
 
@@ -1397,10 +1421,14 @@ it.
 =======================================  ===========  ===========
 Figure                                   Limit        Measured
 =======================================  ===========  ===========
-Static drop on VDD at workload power     1.6%         open
-Static drop on VSS at workload power     1.6%         open
-Workload power (mW)                                   open
+Static drop on VDD at workload power     1.6%         0.888%
+Static drop on VSS at workload power     1.6%         0.757%
+Workload power (mW)                                   144.30
 =======================================  ===========  ===========
+
+The measured figures are those of the power and drop checks of the whole
+sign-off run of release 1.1, run release-1.1 (typical corner, func mode, the bench's
+sustained workload on the final netlist, supply pads as ideal sources).
 
 
 11. Budgets
@@ -1436,18 +1464,29 @@ macro half a cycle (3.75 ns) before its clock, so the path into a
 falling-edge register from the rising-edge logic is a half-cycle path and
 holds no logic beyond a multiplexer.
 
-The measured slack below is that of run place-2 after detailed placement,
-with ideal clocks. The other figures need a clock tree and a route, which
-no run has reached yet.
+The measured slack below is that of the whole sign-off run of release 1.1
+on the final GDS, with propagated clocks and extracted wires, each corner
+timed alone. Run place-2 had read +0.039 ns of setup after detailed
+placement with ideal clocks. The clock terms of the budget are not
+measured one by one.
 
 =============================================  ===========
 Figure                                         Measured
 =============================================  ===========
-Worst setup slack, func, slow (ns)             +0.039
-Worst hold slack, func, fast (ns)              not run
-Setup slack at the SRAM outputs, slow (ns)     not run
-Output settle of ``llr_*`` after edge (ns)     not run
+Worst setup slack, func, slow (ns)             +0.0279
+Worst hold slack, func, fast (ns)              +0.0485
+Setup slack at the SRAM outputs, slow (ns)     +0.0279
+Worst setup slack, shift and capture (ns)      +0.2584
+Output settle of ``llr_*`` after edge (ns)     not measured
 =============================================  ===========
+
+The worst setup path runs from bank 3's SRAM output to its wrapper's
+``dout[39]`` capture register, and the worst hold path, the same in every
+mode, from the window control's ``fwd_addr[7]`` to pair C's write address
+register ``bank_wr_addr[7]``. The
+``llr_*`` outputs are timed against their board constraints (interface
+specification), which sign-off passes, but their settle time after the
+``llr_clk`` edge is not reported as a figure of its own.
 
 11.2 Area
 ---------

@@ -154,6 +154,15 @@ session with both corners loaded, the row says so.
      - DRC and LVS pass in sign-off
      - 1,302,024 (59.1%)
      - ``release_1_0.rst``
+   * - release-1.1
+     - final database, GDS, hand-off views and whole sign-off; eco_size holds the SRAM outputs to their limit
+     - +0.028 (flow's closing extraction); sign-off +0.0279
+     - 0 (sign-off)
+     - met in every mode (sign-off worst +0.0485 at fast)
+     - 0 before and after repair
+     - DRC and LVS pass in sign-off
+     - 1,302,322 (59.1%)
+     - ``release_1_1.rst``
 
 2. Other Records
 ================
@@ -163,7 +172,8 @@ session with both corners loaded, the row says so.
 first one with a verdict and a line in ``signoff.csv`` (run signoff-2).
 ``signoff_3.rst`` records the whole run after the repair stages (run
 signoff-3), and ``signoff_4.rst`` the one on the final repaired chip (run
-signoff-4), whose figures ``signoff.csv`` holds. ``logic_1.rst`` and ``logic_2.rst`` record sign-off's
+signoff-4). ``signoff.csv`` holds the figures that ``--record`` wrote in
+the latest whole run, that of release-1.1. ``logic_1.rst`` and ``logic_2.rst`` record sign-off's
 netlist checks run ahead of the route on the clock tree databases (runs
 logic-1 and logic-2). ``early_1.rst`` records the early sign-off on the
 placed design (run early-1), ``function_1.rst`` the sign-off function checks
@@ -178,4 +188,6 @@ the extraction of its detailed route, path by path (run est-2).
 ``estimates_3.rst`` records the answers tried for the clock mux clone and
 a tree built without it through global route (run est-3).
 ``release_1_0.rst`` records the release build and its whole sign-off
-(run release-1.0).
+(run release-1.0). ``release_1_1.rst`` records the release 1.1 build, whose eco_size
+stage buffers the SRAM outputs near their capacitance limit, and its whole
+sign-off (run release-1.1).
