@@ -521,8 +521,9 @@ faces the notch itself.
 ====================
 
 The design is not signed off. The whole sign-off run of release 1.1 (run
-release-1.1) gave SIGNOFF OPEN: 27 checks passed, and the two open ones, electrical and routing, stand under their rows of the pending list. The items that an integrator or a test
-engineer must know are listed below.
+release-1.1) gave SIGNOFF OPEN: 27 checks passed, and the two open ones,
+electrical and routing, stand under their rows of the pending list. The
+items that an integrator or a test engineer must know are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -541,9 +542,16 @@ engineer must know are listed below.
      - 133 MHz holds at 1.08 V and 125 C with little margin on the path
        from bank 3's SRAM to its read register
    * - Slew and capacitance
-     - Every SRAM output lies within its 64 fF limit. Three other drivers miss at the slow corner: ``fanout7933`` (``sg13g2_buf_1``) drives 344.42 fF against 300 fF (310.08 fF at typical), the output of ``_204919_`` (``sg13g2_nand2_1``) switches in 2.521 ns against 2.507 ns with its loads up to 2.529 ns, and bank 2's ``A_ADDR[2]`` sees 0.597 ns against 0.595 ns
+     - Every SRAM output lies within its 64 fF limit. Three other drivers
+       miss at the slow corner: ``fanout7933`` (``sg13g2_buf_1``) drives
+       344.42 fF against 300 fF (310.08 fF at typical), the output of
+       ``_204919_`` (``sg13g2_nand2_1``) switches in 2.521 ns against
+       2.507 ns with its loads up to 2.529 ns, and bank 2's ``A_ADDR[2]``
+       sees 0.597 ns against 0.595 ns
      - release-1.1
-     - Setup and hold of every path through them pass in every mode and corner; the cells run outside their characterized range by up to 15% of load and 1% of edge at 1.08 V and 125 C
+     - Setup and hold of every path through them pass in every mode and
+       corner; the cells run beyond their Liberty limits by up to 15% of load and 1% of
+       edge at 1.08 V and 125 C
    * - Routing layers
      - The 40 signal ports on the bond pads' TopMetal2 are counted by the
        sign-off command as nets above Metal5
