@@ -194,18 +194,23 @@ handoff-check-bad: $(HANDOFF)/manifest.txt
 # ------------------------------------------------------------------------------
 
 # Every stage to the GDS, the whole sign-off run, whose figures it writes
-# into runs/signoff.csv, then the project's own
-# netlist simulations, the read-back of the hand-off views and the layout
-# measurements and the cell count per unit. Each part runs even when one
-# before it fails, and the target fails if any did.
+# into runs/signoff.csv, and the read-back of the hand-off views against its
+# reports; beside them the project's own netlist simulations, the layout
+# measurements and the cell count per unit, which need no sign-off report.
+# Each part runs even when another fails, and the target fails if any did.
 signoff: gds handoff
-	@status=0; \
+	@mkdir -p $(BUILD)/logs; \
+	( side=0; \
+	  $(MAKE) --no-print-directory netlist-sim || side=1; \
+	  $(MAKE) --no-print-directory measure measure-bad || side=1; \
+	  $(MAKE) --no-print-directory unit-cells || side=1; \
+	  exit $$side ) > $(BUILD)/logs/signoff_side.log 2>&1 & side=$$!; \
+	set -o pipefail; status=0; \
 	signoff run signoff/$(DESIGN).toml --record --out $(BUILD)/signoff | tee $(BUILD)/logs/signoff.log || status=1; \
-	$(MAKE) --no-print-directory netlist-sim || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory handoff-check-bad || status=1; \
-	$(MAKE) --no-print-directory measure measure-bad || status=1; \
-	$(MAKE) --no-print-directory unit-cells || status=1; \
+	wait $$side || status=1; \
+	cat $(BUILD)/logs/signoff_side.log; \
 	exit $$status
 
 # The test procedure on the final netlist: shift and capture through every

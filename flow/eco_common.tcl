@@ -24,14 +24,27 @@ proc read_extracted {name} {
     file mkdir $::spef_dir
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $::spef_dir/$name.spef
+    read_scaled $name 1.0
+}
+
+# Reads the nominal extraction NAME at each corner with its spread, every
+# capacitance times FACTOR as well (a FACTOR above 1 is a margin for wires
+# that a later route lays a little longer)
+proc read_scaled {name factor} {
     set handle [open $::spef_dir/$name.spef]
     set nominal [read $handle]
     close $handle
     foreach {corner scale} {slow 1.12 fast 0.88} {
-        set handle [open $::spef_dir/${name}_$corner.spef w]
-        puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+        set unit [format %.4g [expr {$scale * $factor}]]
+        set file $::spef_dir/${name}_$corner.spef
+        if {$factor != 1.0} { set file $::spef_dir/${name}_${corner}_x$factor.spef }
+        if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $unit PF" scaled]} {
+            utl::error FLW 85 "$::spef_dir/$name.spef has no '*C_UNIT 1 PF' line to scale"
+        }
+        set handle [open $file w]
+        puts -nonewline $handle $scaled
         close $handle
-        read_spef -corner $corner $::spef_dir/${name}_$corner.spef
+        read_spef -corner $corner $file
     }
 }
 
@@ -40,7 +53,7 @@ proc report_slack {} {
     report_tns -max -digits 3
     report_worst_slack -min -digits 3
     report_tns -min -digits 3
-    report_check_types -max_slew -max_capacitance -max_fanout
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
 # ------------------------------------------------------------------------------

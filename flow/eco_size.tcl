@@ -189,31 +189,41 @@ proc loaded_macro_outputs {margin} {
     return $found
 }
 
-set resized  0
-set buffered 0
-set handled  [dict create]
-foreach entry [concat [violating_drivers] [loaded_macro_outputs 0.10]] {
-    lassign $entry inst net_name iterm
-    if {[dict exists $handled $net_name]} continue
-    dict set handled $net_name 1
-    set bigger ""
-    if {$iterm eq ""} { set bigger [largest_drive [$inst getMaster]] }
-    if {$bigger ne ""} {
-        $inst swapMaster $bigger
-        incr resized
-    } else {
-        incr buffered [buffer_at_driver $inst $net_name $iterm]
+# Each driver of ENTRIES (instance, net, macro pin or "") gets its largest
+# size, or a buffer where it has none; returns the two counts
+proc repair_drivers {entries} {
+    set resized  0
+    set buffered 0
+    set handled  [dict create]
+    foreach entry $entries {
+        lassign $entry inst net_name iterm
+        if {[dict exists $handled $net_name]} continue
+        dict set handled $net_name 1
+        set bigger ""
+        if {$iterm eq ""} { set bigger [largest_drive [$inst getMaster]] }
+        if {$bigger ne ""} {
+            $inst swapMaster $bigger
+            incr resized
+        } else {
+            incr buffered [buffer_at_driver $inst $net_name $iterm]
+        }
     }
+    return [list $resized $buffered]
 }
-utl::info FLW 76 "$resized drivers of slew or capacitance misses resized, $buffered buffered at the driver"
 
 # ------------------------------------------------------------------------------
 # Setup and hold
 # ------------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 \
-    -skip_buffering -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
+proc repair_setup_hold {} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 \
+        -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
+}
+
+lassign [repair_drivers [concat [violating_drivers] [loaded_macro_outputs 0.10]]] resized buffered
+utl::info FLW 76 "$resized drivers of slew or capacitance misses resized, $buffered buffered at the driver"
+repair_setup_hold
 
 # ------------------------------------------------------------------------------
 # Legalisation and route
@@ -222,3 +232,44 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
 legalize_changed $masters
 reroute eco_size
 finish_stage eco_size
+
+# ------------------------------------------------------------------------------
+# Rounds on the rerouted result
+# ------------------------------------------------------------------------------
+
+# The reroute lays every wire again, and the new sizes load other nets. After
+# it, this stage's own extraction read fanout7933/X (sg13g2_buf_1) at 344 fF
+# against 300 fF and the edges of _204919_/Y at 2.521 ns against 2.507 ns,
+# as sign-off did, and it ended without repairing them (run release-1.1).
+# Each round therefore reads the rerouted extraction with 10% more
+# capacitance, so that a wire that the next reroute lays a little longer
+# stays inside its limit; every driver over a limit there gets its largest
+# size or a buffer, setup and hold are repaired as above on the extraction
+# itself, and every wire is routed again. Two repair rounds at most; what a
+# third look still finds is named.
+set margin 0.10
+for {set round 1} {$round <= 3} {incr round} {
+    read_scaled repaired [expr {1.0 + $margin}]
+    set entries [concat [violating_drivers] [loaded_macro_outputs 0.0]]
+    if {![llength $entries]} {
+        utl::info FLW 86 "round $round: no driver over a slew or capacitance limit with [expr {round($margin * 100)}]% more capacitance"
+        break
+    }
+    if {$round == 3} {
+        foreach entry $entries {
+            lassign $entry inst net_name iterm
+            utl::warn FLW 87 "over a limit with [expr {round($::margin * 100)}]% more capacitance after two rounds: [$inst getName] on $net_name"
+        }
+        break
+    }
+    read_scaled repaired 1.0
+    remove_fillers
+    set masters [master_names]
+    global_route -start_incremental
+    lassign [repair_drivers $entries] resized buffered
+    utl::info FLW 88 "round $round: $resized drivers resized, $buffered buffered at the driver"
+    repair_setup_hold
+    legalize_changed $masters
+    reroute eco_size_$round
+    finish_stage eco_size
+}
