@@ -202,7 +202,8 @@ signoff: gds handoff
 	@mkdir -p $(BUILD)/logs; \
 	( side=0; \
 	  $(MAKE) --no-print-directory netlist-sim || side=1; \
-	  $(MAKE) --no-print-directory measure measure-bad || side=1; \
+	  $(MAKE) --no-print-directory measure || side=1; \
+	  $(MAKE) --no-print-directory measure-bad || side=1; \
 	  $(MAKE) --no-print-directory unit-cells || side=1; \
 	  exit $$side ) > $(BUILD)/logs/signoff_side.log 2>&1 & side=$$!; \
 	set -o pipefail; status=0; \

@@ -384,8 +384,8 @@ function-2).
        and the bank bus registers. The unit table of section 1 now carries
        the synthesized count per unit (58,433 cells without the ABC
        buffers, run route-5). The outline stays as frozen, and the final
-       layout of run release-1.1 takes 59.1% of the reachable core
-       (1,302,322 of 2,204,002 um2) against 53%; 53% would need a die of
+       layout of run release-1.2 takes 59.1% of the reachable core
+       (1,302,785 of 2,204,002 um2) against 53%; 53% would need a die of
        about 2,756 um (specification, section 10.5). Open.
    * - R24
      - Traffic pauses after slot 40 of window w and resumes at slot 90 of the

@@ -18,7 +18,7 @@ ports, registers and protocols are given in the interface specification, and
 the design in the specification. These notes cover what the board and the
 test floor need.
 
-The figures in these notes come from release 1.1 (run release-1.1): its
+The figures in these notes come from release 1.2 (run release-1.2): its
 final database, its hand-off views, its whole sign-off run and the
 project's checks on the same database. Each figure names its run. The
 design is not signed off (section 9).
@@ -106,7 +106,7 @@ TopMetal2 that is also the pin of the LEF view, lies on the same axis with
 its centre 105 um from the die edge. The positions were queried from the
 final database of run route-5; the release build keeps the same pad ring
 and floorplan, and ``make measure`` on it finds every signal pad on its
-planned edge (run release-1.1).
+planned edge (run release-1.2).
 
 ======  ======  ==================  ========================  ========  ========
 Side    Order   Port or supply      Cell                      x (um)    y (um)
@@ -209,18 +209,18 @@ core supply pad must be bonded for the drop figures of section 3.5 to hold.
 ---------
 
 Power at full rate comes from the power check of the whole sign-off run of
-release 1.1. It uses the
+release 1.2. It uses the
 activity of the bench's sustained workload on the final netlist, which
 runs at full rate, in the func mode at the typical corner. The activity comes from a run without cell delays, so glitch power
 is left out. The figures are listed below.
 
 =======================================  ===========
-Figure (release-1.1, typical corner)     Power (mW)
+Figure (release-1.2, typical corner)     Power (mW)
 =======================================  ===========
-Total at full rate                       144.30
+Total at full rate                       144.32
 Clock network                            56.16
-Registers                                59.95
-Combinational logic                      22.82
+Registers                                59.96
+Combinational logic                      22.83
 SRAMs                                    1.15
 Pad cells                                4.22
 Leakage, included above                  0.02
@@ -231,7 +231,7 @@ banks in detection (specification, section 9.3), and the difference has not
 been explained.
 
 The BIST tests two SRAMs at a time, and its power is an estimate of
-``make measure`` on the final database of release 1.1. It sets the engine, the
+``make measure`` on the final database of release 1.2. It sets the engine, the
 collars, the active wrappers and the divider to 0.5 toggles per core cycle,
 takes the access energy of the active SRAMs from the kit's typical Liberty
 views, and holds every other register and input still with the clocks
@@ -239,7 +239,7 @@ running. The estimates are listed below. No power run of a simulated BIST
 has been made.
 
 =======================================  ===========
-Group (release-1.1, estimate, typical)   Core (mW)
+Group (release-1.2, estimate, typical)   Core (mW)
 =======================================  ===========
 Sample store and reorder memory          116.86
 Any pair of reference banks              125.80
@@ -260,17 +260,17 @@ and IOVSS feed no core cell and are not analysed. The drops are listed below.
 ==================================  ===========  ===========  ======  ==========
 Case                                Drop (mV)    Drop (%)     Limit   Run
 ==================================  ===========  ===========  ======  ==========
-VDD at full rate (144.30 mW)        10.7         0.888        1.6%    release-1.1
-VSS at full rate (144.30 mW)        9.08         0.757        1.6%    release-1.1
-VDD at BIST, banks 6 and 7          14.56        1.213        2.0%    release-1.1,
+VDD at full rate (144.32 mW)        10.7         0.888        1.6%    release-1.2
+VSS at full rate (144.32 mW)        9.08         0.757        1.6%    release-1.2
+VDD at BIST, banks 6 and 7          14.56        1.213        2.0%    release-1.2,
 (125.80 mW)                                                           estimate
-VSS at BIST, banks 4 and 5          14.24        1.187        2.0%    release-1.1,
+VSS at BIST, banks 4 and 5          14.24        1.187        2.0%    release-1.2,
 (125.80 mW)                                                           estimate
 ==================================  ===========  ===========  ======  ==========
 
 The limit of 1.6% at full rate is the 2% limit scaled to the workload power,
 because static drop scales with current. Scaled up by 1.25 the VDD figure of
-release-1.1 is 1.11%. The BIST figures come from the project's own estimate,
+release-1.2 is 1.11%. The BIST figures come from the project's own estimate,
 not from the sign-off command.
 
 
@@ -520,10 +520,12 @@ faces the notch itself.
 9. Known Limitations
 ====================
 
-The design is not signed off. The whole sign-off run of release 1.1 (run
-release-1.1) gave SIGNOFF OPEN: 27 checks passed, and the two open ones,
-electrical and routing, stand under their rows of the pending list. The
-items that an integrator or a test engineer must know are listed below.
+The design is not signed off. The whole sign-off run of the release 1.2
+database (run release-1.2) gave SIGNOFF FAIL: 27 checks passed, every
+slew and capacitance item passed, and electrical failed only on its stale
+pending row, which is removed since; routing stays open on its tool row.
+The items that an integrator or a test engineer must know are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -534,35 +536,30 @@ items that an integrator or a test engineer must know are listed below.
      - Run
      - Effect
    * - Timing
-     - Setup met in every mode and corner: worst +0.0279 ns in the
-       func and bist modes at the slow corner, +0.2584 ns in shift
-       and capture. Hold met: worst +0.0485 ns at the fast corner. Clock
+     - Setup met in every mode and corner: worst +0.0151 ns in the
+       func and bist modes at the slow corner, +0.2181 ns in shift
+       and capture. Hold met: worst +0.0520 ns at the fast corner. Clock
        slew met at every clock pin
-     - release-1.1
+     - release-1.2
      - 133 MHz holds at 1.08 V and 125 C with little margin on the path
        from bank 3's SRAM to its read register
    * - Slew and capacitance
-     - Every SRAM output lies within its 64 fF limit. Three other drivers
-       miss at the slow corner: ``fanout7933`` (``sg13g2_buf_1``) drives
-       344.42 fF against 300 fF (310.08 fF at typical), the output of
-       ``_204919_`` (``sg13g2_nand2_1``) switches in 2.521 ns against
-       2.507 ns with its loads up to 2.529 ns, and bank 2's ``A_ADDR[2]``
-       sees 0.597 ns against 0.595 ns
-     - release-1.1
-     - Setup and hold of every path through them pass in every mode and
-       corner; the cells run beyond their Liberty limits by up to 15% of load and 1% of
-       edge at 1.08 V and 125 C
+     - Every slew, capacitance and fanout item passes in every mode and
+       corner. Some SRAM outputs drive close to their 64 fF limit: bank
+       5's ``A_DOUT[5]`` read 58.6 fF in the flow's extraction
+     - release-1.2
+     - None at the analysed corners
    * - Routing layers
      - The 40 signal ports on the bond pads' TopMetal2 are counted by the
        sign-off command as nets above Metal5
-     - release-1.1
+     - release-1.2
      - A fault of the check. No signal wire lies above Metal5, and the LEF
        pins are the bond pad openings
    * - Scan capture check
      - A capture pattern without a BIST run before it leaves 126
        of the 1,242 captured bits of chain 0 unknown, against at most a
        tenth. No bit differs from the reference
-     - release-1.1, ``make netlist-sim``
+     - release-1.2, ``make netlist-sim``
      - The check fails and stays listed. After a BIST run every SRAM word
        is known, and the same pattern leaves no bits unknown
        in 9,932, so the tester runs the BIST before the first capture
@@ -577,21 +574,21 @@ items that an integrator or a test engineer must know are listed below.
      - Constraints
      - A heavier TDO net needs a board buffer (section 4.3)
    * - Utilization
-     - 59.1% of the reachable core (1,302,322 of 2,204,002 um2) against 53%. The
+     - 59.1% of the reachable core (1,302,785 of 2,204,002 um2) against 53%. The
        locked die area cannot give 53%, which needs a core of about 2,046
        um and a die of about 2,756 um (specification, section 10.5)
-     - release-1.1, ``make measure``
+     - release-1.2, ``make measure``
      - Less room for later ECO cells than planned
    * - Cell count
      - About 32,000 at the first estimate. 120,204 after synthesis, of
        which 61,771 ABC buffers that the floorplan stage removes, leaving
        58,433
-     - release-1.1, ``make unit-cells``
+     - release-1.2, ``make unit-cells``
      - Sizes and power from the first estimate are superseded by the
        measured figures of this note
    * - BIST power and drop
      - Estimates only (section 3.4)
-     - release-1.1, ``make measure``
+     - release-1.2, ``make measure``
      - No power run of a simulated BIST exists
    * - Supplies
      - No order between the core and IO supplies is analysed, and the IO

@@ -40,8 +40,8 @@ specification applies to that one level.
 
 The units of the core are listed below, with the estimates at LANES = 4 and
 the standard cells that ``make unit-cells`` counts in the synthesized netlist
-of the release build (run release-1.1; runs route-5 and release-1.0 gave
-the same 120,204 cells from the same RTL). Synthesis flattens the core and keeps the
+of the release build (run release-1.2; runs route-5, release-1.0 and
+release-1.1 gave the same 120,204 cells from the same RTL). Synthesis flattens the core and keeps the
 instance path only in the names of registers, macros and instantiated cells.
 Every other cell is counted with the unit whose registers or macros it
 drives, and where it drives several, with the unit that drives it. The wave
@@ -1183,7 +1183,7 @@ Run length (cycles), final netlist                       25,960
 Power of the heaviest group (mW), core                   125.80, estimate
 ==========================================  ===========  ================
 
-The measured figures come from run release-1.1; the heaviest group is any
+The measured figures come from run release-1.2; the heaviest group is any
 pair of reference banks.
 
 The power of the heaviest group must stay below 1.25 times the workload power
@@ -1393,9 +1393,9 @@ Die area (um2)                 5,856,400    7,075,600    7,193,100
 Utilization                    53%          54.9%        53%
 =============================  ===========  ===========  ===============
 
-The final layout of release 1.1 holds 1,302,322 um2 of cells, the clock
+The final layout of release 1.2 holds 1,302,785 um2 of cells, the clock
 tree, repair and the ECO stages included, in a reachable core of 2,204,002
-um2 (``make measure``, run release-1.1): 59.1%. The reasoned RTL changes after the freeze
+um2 (``make measure``, run release-1.2): 59.1%. The reasoned RTL changes after the freeze
 (section 1) and the repair of the routed layout account for the growth over
 the 1,170,928 um2 of run place-3. By the formula above, 53% at that cell
 area needs a core side of about 2,046 um and a die of about 2,756 um (7.60
@@ -1423,11 +1423,11 @@ Figure                                   Limit        Measured
 =======================================  ===========  ===========
 Static drop on VDD at workload power     1.6%         0.888%
 Static drop on VSS at workload power     1.6%         0.757%
-Workload power (mW)                                   144.30
+Workload power (mW)                                   144.32
 =======================================  ===========  ===========
 
 The measured figures are those of the power and drop checks of the whole
-sign-off run of release 1.1, run release-1.1 (typical corner, func mode, the bench's
+sign-off run of release 1.2, run release-1.2 (typical corner, func mode, the bench's
 sustained workload on the final netlist, supply pads as ideal sources).
 
 
@@ -1464,7 +1464,7 @@ macro half a cycle (3.75 ns) before its clock, so the path into a
 falling-edge register from the rising-edge logic is a half-cycle path and
 holds no logic beyond a multiplexer.
 
-The measured slack below is that of the whole sign-off run of release 1.1
+The measured slack below is that of the whole sign-off run of release 1.2
 on the final GDS, with propagated clocks and extracted wires, each corner
 timed alone. Run place-2 had read +0.039 ns of setup after detailed
 placement with ideal clocks. The clock terms of the budget are not
@@ -1473,17 +1473,17 @@ measured one by one.
 =============================================  ===========
 Figure                                         Measured
 =============================================  ===========
-Worst setup slack, func, slow (ns)             +0.0279
-Worst hold slack, func, fast (ns)              +0.0485
-Setup slack at the SRAM outputs, slow (ns)     +0.0279
-Worst setup slack, shift and capture (ns)      +0.2584
+Worst setup slack, func, slow (ns)             +0.0151
+Worst hold slack, func, fast (ns)              +0.0520
+Setup slack at the SRAM outputs, slow (ns)     +0.0151
+Worst setup slack, shift and capture (ns)      +0.2181
 Output settle of ``llr_*`` after edge (ns)     not measured
 =============================================  ===========
 
 The worst setup path runs from bank 3's SRAM output to its wrapper's
 ``dout[39]`` capture register, and the worst hold path, the same in every
-mode, from the window control's ``fwd_addr[7]`` to pair C's write address
-register ``bank_wr_addr[7]``. The
+mode, from the TAP's ``bist_start`` register to the BIST engine's
+``bist_clear`` register. The
 ``llr_*`` outputs are timed against their board constraints (interface
 specification), which sign-off passes, but their settle time after the
 ``llr_clk`` edge is not reported as a figure of its own.

@@ -272,7 +272,7 @@ every bit that Icarus does not leave unknown. The four-state run in Icarus
 checks that no control output is unknown after ``rst_n``.
 
 The results of run route-5 are listed below. Each build writes its own into
-its run record; the release build's are in ``runs/release_1_1.rst`` of the
+its run record; the release build's are in ``runs/release_1_2.rst`` of the
 project. The chain lengths, bit counts and BIST run length repeat in every
 build with the same chain map.
 

@@ -163,6 +163,24 @@ session with both corners loaded, the row says so.
      - DRC and LVS pass in sign-off
      - 1,302,322 (59.1%)
      - ``release_1_1.rst``
+   * - release-1.2
+     - one ``make signoff`` from a clean checkout: final database, GDS, hand-off views, whole sign-off; eco_size repairs in rounds after its reroute
+     - +0.015 (flow's closing extraction); sign-off +0.0151
+     - 0 (sign-off)
+     - met in every mode (sign-off worst +0.0520 at fast)
+     - 0 before and after repair
+     - DRC and LVS pass in sign-off
+     - 1,302,785 (59.1%)
+     - ``release_1_2.rst``
+   * - signoff-6
+     - whole sign-off of release-1.2's database with the electrical pending row removed
+     - sign-off +0.0151
+     - 0 (sign-off)
+     - met in every mode
+     - n/a
+     - not ended at this commit
+     - 1,302,785 (59.1%)
+     - ``release_1_2.rst``
 
 2. Other Records
 ================
@@ -173,7 +191,7 @@ first one with a verdict and a line in ``signoff.csv`` (run signoff-2).
 ``signoff_3.rst`` records the whole run after the repair stages (run
 signoff-3), and ``signoff_4.rst`` the one on the final repaired chip (run
 signoff-4). ``signoff.csv`` holds the figures that ``--record`` wrote in
-the latest whole run, that of release-1.1. ``logic_1.rst`` and ``logic_2.rst`` record sign-off's
+the latest whole run, that of signoff-6 on the release-1.2 database. ``logic_1.rst`` and ``logic_2.rst`` record sign-off's
 netlist checks run ahead of the route on the clock tree databases (runs
 logic-1 and logic-2). ``early_1.rst`` records the early sign-off on the
 placed design (run early-1), ``function_1.rst`` the sign-off function checks
@@ -190,4 +208,7 @@ a tree built without it through global route (run est-3).
 ``release_1_0.rst`` records the release build and its whole sign-off
 (run release-1.0). ``release_1_1.rst`` records the release 1.1 build, whose eco_size
 stage buffers the SRAM outputs near their capacitance limit, and its whole
-sign-off (run release-1.1).
+sign-off (run release-1.1). ``release_1_2.rst`` records release 1.2, the
+first built by one ``make signoff`` from a clean checkout (run
+release-1.2), and the second whole sign-off of its database (run
+signoff-6).

@@ -11,17 +11,21 @@ as one flat level, `cpmd_chip`, with ten SRAMs and a ring of 58 pads.
 
 ![routed chip](runs/layout_routed.png)
 
-The picture shows the final database of release 1.1 (run release-1.1,
-`runs/release_1_1.rst`), built from an empty build folder in a clean
-checkout: every stage from synthesis to the sealed, filled GDS with the
-flow of commit 2876af2 (the section Releases says how it was started),
-then the hand-off views, the netlist simulations, the
-whole sign-off with `--record`, the read-back and the measurements on the
-same database. The design is **not signed off**: only the sign-off
-command's verdict SIGNOFF PASS counts, and its whole run on that build
-gave SIGNOFF OPEN, 27 checks passed, with two open items, each under its pending row: three drivers over their slew or capacitance limit on wires that the last reroute laid (every SRAM output is now within its limit) and the tool item of the ports on the bond pads. Every figure below names its run. Function figures
-come from run function-3 (commit 971bc64) and, where the table says so,
-from release-1.1.
+The picture shows the final database of release 1.2 (run release-1.2,
+`runs/release_1_2.rst`), built by one `make THREADS=11 signoff` in a clean
+checkout of commit e0f54e3 with its build folder empty: every stage from
+synthesis to the sealed, filled GDS, the hand-off views, the whole
+sign-off with `--record`, the netlist simulations, the measurements and
+the read-back on that database. The design is **not signed off**: only
+the sign-off command's verdict SIGNOFF PASS counts. The release run's
+sign-off gave SIGNOFF FAIL, 27 checks passed: every slew and capacitance
+item passed, and electrical failed only because the pending list still
+held its row, which sign-off then asks to remove; routing was open on the
+tool item of the ports on the bond pads. With the row removed (commit
+c737258), a second whole sign-off run on the same database, run
+signoff-6, was started; it had not ended at this commit. Every figure below names its run.
+Function figures come from run function-3 (commit 971bc64) and, where the
+table says so, from release-1.2.
 
 **RTL freeze**: the RTL is frozen again at commit b36476d, after two
 reasoned changes listed in `doc/spec.rst`, section 1: the symbol LLRs of
@@ -30,44 +34,48 @@ that crossed the core in one cycle in run signoff-4.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 32 cycles per symbol | 32 | release-1.1 (bench workload) |
-| Latency, sample to LLR | at most 400 symbol periods | 263 for a regular pair, 284 at most over all runs | release-1.1, function-2 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 runs pass, 98.43% lines, 97.48% branches, 27 of 30 and 19 of 20 | function-3, release-1.1 |
+| Throughput | 32 cycles per symbol | 32 | release-1.2 (bench workload) |
+| Latency, sample to LLR | at most 400 symbol periods | 263 for a regular pair, 284 at most over all runs | release-1.2, function-2 |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 runs pass, 98.43% lines, 97.48% branches, 27 of 30 and 19 of 20 | function-3, release-1.2 |
 | LLR quality at the window end | slots 126 and 127 within a factor of two of the interior | 1.04 and 1.11 times the interior's bit error rate at 14 dB (216 times for slot 127 before) | model quality (`runs/model_quality.rst`) |
-| Standard cells (LANES = 4) | about 32,000 (estimate) | 120,204 after synthesis, of which 61,771 ABC buffers that the floorplan stage removes, leaving 58,433 (per unit in `doc/spec.rst`, section 1) | release-1.1 (`make unit-cells`) |
-| Gate-level bench from random starts | every run passes | 22 of 22 items pass on both netlists | release-1.1 |
-| Setup, every mode and corner | WNS 0 | met: worst +0.028 ns in func and bist at the slow corner (bank 3 SRAM to its dout[39] register), +0.258 ns in shift and capture | release-1.1 |
-| Hold, recovery and removal, every mode and corner | WNS 0 | met: worst hold +0.049 ns at the fast corner in every mode | release-1.1 |
-| Slew, capacitance, fanout | within Liberty and the SDC | every SRAM output within its 64 fF limit (two were over in release-1.0); 3 drivers on rerouted wires miss at slow: fanout7933 344.42 fF against 300 fF, _204919_ 2.521 ns against 2.507 ns (loads up to 2.529 ns), bank 2 A_ADDR[2] 0.597 ns against 0.595 ns; tdo timed into 9 pF | release-1.1 |
-| Clock pin slew | at most 150 ps | met at every clock pin (clocks 50 of 50) | release-1.1 |
-| Utilization of the reachable core | 53% | 59.1% (1,302,322 of 2,204,002 um2) | release-1.1 (`make measure`) |
-| Global-route overflow | none | 0 before and after repair | release-1.1 |
-| Antenna, DRC, LVS, power and drop | clean, 1.6% drop | antenna, DRC (kit decks with density; extra rules left out above 10,000 cells), LVS 28 of 28, grid, power 144.3 mW and static drop 0.888% (VDD) and 0.757% (VSS) pass; BIST drop estimate 1.213% (VDD) | release-1.1 |
-| Routing, grid, placement, macros | clean | all pass but the ports on the bond pads' TopMetal2, a tool item; the project's routing_layers check passes on the final database | release-1.1 |
-| Scan | 8 chains within one flop, lockup at every change of clock or edge, shift and capture through every chain | 6 x 1,240 and 2 x 1,239 flops with 25 lockups; flush and random pattern through all 8 chains with 0 bits wrong; captured after the BIST through the TAP, 0 of 9,932 bits wrong or unknown; the plain capture from reset leaves 126 unknown captured bits of 1,242 in chain 0 against at most 10% (a listed miss) | netlist-sim on release-1.1 |
-| BIST through the TAP | every SRAM passes, a stuck bit fails | all 10 pass in 25,960 core cycles, a stuck bit fails its SRAM alone, IDCODE 0x1C3D0001 and BYPASS read back, no unknown output after reset | netlist-sim on release-1.1 |
-| Hand-off views | read back by their receivers' tools | LEF, GDS, Liberty (sample bus checks included), netlist, SPEF and SDC read back (48 items); the worst slack per mode and corner within 0.046 ns of sign-off's (shift and capture, limit 0.8 ns) and within 0.007 ns in func and bist (limit 0.15 ns); the bad views fail | handoff-check on release-1.1 |
+| Standard cells (LANES = 4) | about 32,000 (estimate) | 120,204 after synthesis, of which 61,771 ABC buffers that the floorplan stage removes, leaving 58,433 (per unit in `doc/spec.rst`, section 1) | release-1.2 (`make unit-cells`) |
+| Gate-level bench from random starts | every run passes | 22 of 22 items pass on both netlists | release-1.2 |
+| Setup, every mode and corner | WNS 0 | met: worst +0.0151 ns in func and bist at the slow corner (bank 3 SRAM to its dout[39] register), +0.2181 ns in shift and capture | release-1.2 |
+| Hold, recovery and removal, every mode and corner | WNS 0 | met: worst hold +0.0520 ns at the fast corner in every mode (the TAP's bist_start to the BIST's bist_clear) | release-1.2 |
+| Slew, capacitance, fanout | within Liberty and the SDC | met: every slew, capacitance and fanout item passes in every mode and corner (release-1.1 had three drivers over); tdo timed into 9 pF | release-1.2 |
+| Clock pin slew | at most 150 ps | met at every clock pin (clocks 50 of 50) | release-1.2 |
+| Utilization of the reachable core | 53% | 59.1% (1,302,785 of 2,204,002 um2) | release-1.2 (`make measure`) |
+| Global-route overflow | none | 0 before and after repair | release-1.2 |
+| Antenna, DRC, LVS, power and drop | clean, 1.6% drop | antenna, DRC (kit decks with density; extra rules left out above 10,000 cells), LVS 28 of 28, grid, power 144.3 mW and static drop 0.888% (VDD) and 0.757% (VSS) pass; BIST drop estimate 1.213% (VDD) | release-1.2 |
+| Routing, grid, placement, macros | clean | all pass but the ports on the bond pads' TopMetal2, a tool item; the project's routing_layers check passes on the final database | release-1.2 |
+| Scan | 8 chains within one flop, lockup at every change of clock or edge, shift and capture through every chain | 6 x 1,240 and 2 x 1,239 flops with 25 lockups; flush and random pattern through all 8 chains with 0 bits wrong; captured after the BIST through the TAP, 0 of 9,932 bits wrong or unknown; the plain capture from reset leaves 126 unknown captured bits of 1,242 in chain 0 against at most 10% (a listed miss) | netlist-sim on release-1.2 |
+| BIST through the TAP | every SRAM passes, a stuck bit fails | all 10 pass in 25,960 core cycles, a stuck bit fails its SRAM alone, IDCODE 0x1C3D0001 and BYPASS read back, no unknown output after reset | netlist-sim on release-1.2 |
+| Hand-off views | read back by their receivers' tools | LEF, GDS, Liberty (sample bus checks included), netlist, SPEF and SDC read back (48 items); the worst slack per mode and corner within 0.0034 ns of sign-off's (shift and capture, limit 0.8 ns) and equal to it in func and bist (limit 0.15 ns); the bad views fail | handoff-check on release-1.2 |
 | Outline at RTL freeze | die area at most 7,193,200 um2 | core 1,972 um, die 2,682 um square (7,193,124 um2) | place-3, specification 10.5 |
 
 ## Releases
 
-Release 1.1 is the build of run release-1.1 (`runs/release_1_1.rst`). Its
-stages to the eco database ran under one `make` from an empty build folder
-in a clean checkout at commit 2e001c2; the eco_size stage, whose script is
-the only input of a flow stage that changed (the netlist bench's `tdo`
-strobe and the test procedure changed too, before the runs that read
-them), and everything after it ran at commit 2876af2, the parts after the final database started side by side
-(the GDS, then the sign-off with `--record` beside the hand-off views, and
-the netlist simulations and measurements beside both) rather than as one
-`make signoff`, because on this machine that takes longer than the time
-left for it. Its record is the commit that adds `runs/release_1_1.rst`,
-tagged `v1.1`.
-Verdict: SIGNOFF OPEN (not signed off), with the open items listed below.
+Release 1.2 is the build of run release-1.2 (`runs/release_1_2.rst`): one
+`make THREADS=11 signoff` in a clean checkout of commit e0f54e3, with the
+build folder empty, from synthesis to the GDS, the hand-off views, the
+whole sign-off with `--record`, the netlist simulations, measurements,
+read-back and cell count. It took 5 h 37 min on this machine. Its
+eco_size stage repairs in rounds on the rerouted extraction, which cleared
+the three slew and capacitance misses of release 1.1. Its sign-off read
+SIGNOFF FAIL only for the pending row of electrical, whose items all
+passed; run signoff-6 is the whole sign-off of the same database with
+that row removed (commit c737258). The record is the commit that adds
+`runs/release_1_2.rst`, tagged `v1.2`.
+Verdict of the release run: SIGNOFF FAIL (not signed off), for the stale
+pending row alone; the open items are listed below.
 
-Release 1.0 (`runs/release_1_0.rst`, tag `v1.0` on commit 1d8002a) was the
-same build before the eco_size stage held the SRAM outputs to their
-capacitance limit; its sign-off left two SRAM output pins of bank 3 over
-64 fF.
+Release 1.1 (`runs/release_1_1.rst`, tag `v1.1` on commit b35f1fe) ran its
+stages to the eco database under one `make` at commit 2e001c2 and the rest
+at commit 2876af2, its later parts side by side; its sign-off left three
+drivers over their slew or capacitance limit. Release 1.0
+(`runs/release_1_0.rst`, tag `v1.0` on commit 1d8002a) was the same build
+before the eco_size stage held the SRAM outputs to their capacitance
+limit; its sign-off left two SRAM output pins of bank 3 over 64 fF.
 
 ## Status
 
@@ -77,32 +85,29 @@ slot and by occupancy, the RTL of the second freeze with the eleven-run
 bench that passes sign-off's function checks (run function-3), the four
 mode constraints with TDO timed into 9 pF, the flow from an empty folder
 to a routed, filled and sealed GDS with no global-route overflow, setup,
-hold and clock slew met in every mode and corner and every SRAM output
-within its capacitance limit (run release-1.1), the hand-off views and
-their read-back, the test procedure (`doc/test_procedure.rst`) that
-`make netlist-sim` follows, and the cell count per unit (`make unit-cells`).
+hold, slew, capacitance and clock slew met in every mode and corner (run
+release-1.2), one `make signoff` from a clean checkout (run release-1.2),
+the hand-off views and their read-back, the test procedure
+(`doc/test_procedure.rst`) that `make netlist-sim` follows, and the cell
+count per unit (`make unit-cells`).
 
 Open, each in `signoff/pending` where sign-off judges it (run
-release-1.1): three drivers on wires that eco_size's last reroute laid
-miss their limits at the slow corner (`fanout7933` 344.42 fF against
-300 fF, `_204919_` 2.521 ns against 2.507 ns, bank 2's `A_ADDR[2]` 0.597
-ns against 0.595 ns), because the stage holds slew and capacitance without
-margin on its own extraction, which reads about 6% below sign-off's, and
-its closing report shows only the worst item of each class; the
-utilization of 59.1% against 53%, which the locked outline can't give (53%
-needs a die of about 2,756 um, specification 10.5); the ports on the bond
-pads, which sign-off counts as nets above Metal5 (a tool item, tried again
-with signoff 1.6d in run release-1.1, with the project's routing_layers
-check standing in, which passes on the final database). Outside sign-off:
-the plain scan capture check of `make netlist-sim` (capture from reset,
-without the BIST first) fails on chain 0 for 126 unknown captured bits, a
-listed miss, while the capture after the BIST, as the tester runs it,
-leaves none unknown in all 8 chains; the global-route estimate lies up to
-0.222 ns from the extraction on the 20 worst paths timed alike, against a
-target of 0.15 ns (runs est-2, est-3); release 1.1 was built by two `make`
-runs and its later parts side by side, not by one `make signoff` from a
-clean checkout, which on this machine takes longer than a working
-session.
+release-1.2): the utilization of 59.1% against 53%, which the locked
+outline can't give (53% needs a die of about 2,756 um, specification
+10.5); the ports on the bond pads, which sign-off counts as nets above
+Metal5 (a tool item, tried again with signoff 1.6d in run release-1.2,
+with the project's routing_layers check standing in, which passes on the
+final database). Outside sign-off: the plain scan capture check of `make
+netlist-sim` (capture from reset, without the BIST first) fails on chain 0
+for 126 unknown captured bits, a listed miss, while the capture after the
+BIST, as the tester runs it, leaves none unknown in all 8 chains; the
+global-route estimate lies up to 0.222 ns from the extraction on the 20
+worst paths timed alike, against a target of 0.15 ns (runs est-2, est-3),
+after three attempts. Weaknesses: the worst setup slack, +0.0151 ns, is
+thin, and each repair round of eco_size routes every signal wire again
+(about 40 minutes a round here), after which a few SRAM outputs again lie
+within 10% of their 64 fF limit (bank 5's `A_DOUT[5]` at 58.6 fF in the
+flow's extraction after the last round).
 
 ## Layout of the repository
 
@@ -138,10 +143,10 @@ the flow from synthesis through global placement with its checks,
 `signoff run --early` on the placed database, the project's floorplan
 check and the entry check of the detailed route on its bad inputs.
 `make signoff` builds every stage to the GDS and the hand-off views, runs
-the whole sign-off, the netlist simulations of the test procedure
-(`make netlist-sim`), the read-back of the hand-off views
-(`make handoff-check`), the layout measurements (`make measure`) and the
-cell count per unit (`make unit-cells`); it
-takes hours and runs outside CI. Each stage is redone only when the content of its inputs changes.
+the whole sign-off and then the read-back of the hand-off views
+(`make handoff-check`), and beside the sign-off the netlist simulations of
+the test procedure (`make netlist-sim`), the layout measurements (`make
+measure`) and the cell count per unit (`make unit-cells`); it takes about
+five and a half hours on a 15-core 2.0 GHz machine and runs outside CI. Each stage is redone only when the content of its inputs changes.
 `make place` builds the placed database alone, and `tb/run.sh` runs the
 bench quickly outside sign-off.
