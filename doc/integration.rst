@@ -521,9 +521,9 @@ faces the notch itself.
 ====================
 
 The design is not signed off. The whole sign-off run of the release 1.2
-database (run release-1.2) gave SIGNOFF FAIL: 27 checks passed, every
-slew and capacitance item passed, and electrical failed only on its stale
-pending row, which is removed since; routing stays open on its tool row.
+database with the current pending list (run signoff-6) gave SIGNOFF OPEN:
+28 checks passed, and routing stays open on the tool row of its pending
+list.
 The items that an integrator or a test engineer must know are listed
 below.
 

@@ -178,7 +178,7 @@ session with both corners loaded, the row says so.
      - 0 (sign-off)
      - met in every mode
      - n/a
-     - not ended at this commit
+     - DRC and LVS pass; SIGNOFF OPEN, routing's tool row alone
      - 1,302,785 (59.1%)
      - ``release_1_2.rst``
 

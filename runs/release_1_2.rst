@@ -114,7 +114,17 @@ Run signoff-6 is a second whole ``signoff run signoff/cpmd_chip.toml
 c737258, which removes the electrical row from ``signoff/pending`` and
 changes nothing else that sign-off reads:
 
-Run signoff-6 had not ended at the commit that adds this record.
+::
+
+    SIGNOFF OPEN cpmd_chip (not signed off): 28 passed; open: routing;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+It took 46 minutes (DRC 2,777 s and LVS 2,692 s, with a CI rehearsal of 13
+minutes beside it). electrical passed, 37 of 37 items; routing stays open
+on ``top_layer`` alone, the 'tool:' row, tried again with signoff 1.6d.
+Every figure that ``--record`` writes equals the release run's: the two
+``runs/signoff.csv`` files are the same, and that file in the project is
+theirs.
 
 Worst slack per mode, from the reports of the release run:
 
@@ -195,5 +205,6 @@ synthesis, each in exactly one unit's row.
 ``make measure-bad`` did not run inside the ``make``: the command started
 ``make measure measure-bad`` as one call, which stops at measure's missed
 utilization before measure-bad. It was run alone on the same build
-afterwards (its result is not yet recorded here), and the ``signoff`` target now starts
+afterwards: it failed on the bad database as it must, naming
+``llr_clk`` on the west edge and ``smp_clk`` on the east, and the ``signoff`` target now starts
 each as a call of its own.

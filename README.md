@@ -23,7 +23,7 @@ item passed, and electrical failed only because the pending list still
 held its row, which sign-off then asks to remove; routing was open on the
 tool item of the ports on the bond pads. With the row removed (commit
 c737258), a second whole sign-off run on the same database, run
-signoff-6, was started; it had not ended at this commit. Every figure below names its run.
+signoff-6, gave SIGNOFF OPEN, 28 checks passed, with routing open on the tool item alone. Every figure below names its run.
 Function figures come from run function-3 (commit 971bc64) and, where the
 table says so, from release-1.2.
 
@@ -66,8 +66,7 @@ SIGNOFF FAIL only for the pending row of electrical, whose items all
 passed; run signoff-6 is the whole sign-off of the same database with
 that row removed (commit c737258). The record is the commit that adds
 `runs/release_1_2.rst`, tagged `v1.2`.
-Verdict of the release run: SIGNOFF FAIL (not signed off), for the stale
-pending row alone; the open items are listed below.
+Verdict: SIGNOFF OPEN (not signed off, run signoff-6), with the open items listed below.
 
 Release 1.1 (`runs/release_1_1.rst`, tag `v1.1` on commit b35f1fe) ran its
 stages to the eco database under one `make` at commit 2e001c2 and the rest
