@@ -64,8 +64,8 @@ eco_size stage repairs in rounds on the rerouted extraction, which cleared
 the three slew and capacitance misses of release 1.1. Its sign-off read
 SIGNOFF FAIL only for the pending row of electrical, whose items all
 passed; run signoff-6 is the whole sign-off of the same database with
-that row removed (commit c737258). The record is the commit that adds
-`runs/release_1_2.rst`, tagged `v1.2`.
+that row removed (commit c737258). Its record is `runs/release_1_2.rst`,
+and the commit that completes it with run signoff-6 is tagged `v1.2`.
 Verdict: SIGNOFF OPEN (not signed off, run signoff-6), with the open items listed below.
 
 Release 1.1 (`runs/release_1_1.rst`, tag `v1.1` on commit b35f1fe) ran its
