@@ -26,7 +26,7 @@ stage = @mkdir -p $(BUILD)/logs && $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/
         || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 
 .PHONY: test function synth floorplan place route gds handoff handoff-check handoff-check-bad signoff netlist-sim \
-        measure measure-bad ci reports check-modes check-layout check-floorplan check-floorplan-bad check-route-gate-bad \
+        measure measure-bad sram-paths ci reports check-modes check-layout check-floorplan check-floorplan-bad check-route-gate-bad \
         signoff-early clean
 
 # ------------------------------------------------------------------------------
@@ -208,11 +208,21 @@ signoff: gds handoff
 	  exit $$side ) > $(BUILD)/logs/signoff_side.log 2>&1 & side=$$!; \
 	set -o pipefail; status=0; \
 	signoff run signoff/$(DESIGN).toml --record --out $(BUILD)/signoff | tee $(BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) --no-print-directory sram-paths || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory handoff-check-bad || status=1; \
 	wait $$side || status=1; \
 	cat $(BUILD)/logs/signoff_side.log; \
 	exit $$status
+
+# Largest A_DOUT load and read and write slack of each SRAM, on sign-off's
+# slow parasitics
+sram-paths: $(FINAL)/$(DESIGN).odb
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	DB=$(FINAL)/$(DESIGN).odb SPEF=$(BUILD)/signoff/parasitics/slow_1p08V_125C.spef \
+	    REPORT=$(BUILD)/reports/sram_paths.rpt \
+	    openroad -no_init -exit -threads 1 scripts/sram_paths.tcl > $(BUILD)/logs/sram_paths.log; \
+	    status=$$?; cat $(BUILD)/reports/sram_paths.rpt 2>/dev/null; grep "^sram_paths" $(BUILD)/logs/sram_paths.log; exit $$status
 
 # The test procedure on the final netlist: shift and capture through every
 # chain, IDCODE, BYPASS and BIST through the TAP, and the four-state reset

@@ -20,10 +20,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ------------------------------------------------------------------------------
 
-# The core is the outline computed at RTL freeze: the cells of the clock tree
-# database, grown by the tree and repair, fill 53% of the area that placement
-# can reach. The notch is the northeast sixth.
-set core_side  1972.0
+# The core side follows from the final cell area at 53% of the area that
+# placement can reach. The notch is the northeast sixth.
+set core_side  2046.0
 set core_space 35.0
 set die_side   [expr {$core_side + 2 * (70.0 + 70.0 + 180.0 + $core_space)}]
 set core_x     [expr {($die_side - $core_side) / 2}]

@@ -75,6 +75,7 @@ utl::info FLW 63 "global route overflow $overflow after repair"
 # ------------------------------------------------------------------------------
 
 set figures [stage_figures global_route]
+sram_read_figures global_route
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

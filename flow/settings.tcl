@@ -245,6 +245,41 @@ proc stage_figures {stage} {
     return $figures
 }
 
+# Largest A_DOUT load, buffers on the A_DOUT nets and worst read slack of
+# each SRAM at the slow corner. The read registers sit at the pins, so a load
+# over half the macro's 64 fF limit or any buffer there is an error.
+proc sram_read_figures {stage} {
+    set block [ord::get_db_block]
+    set misses 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock] || [$macro isPad]} continue
+        set largest  0.0
+        set buffered 0
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isOutputSignal] || ![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            sta::redirect_string_begin
+            report_net -corner slow -digits 5 [$net getName]
+            set report [sta::redirect_string_end]
+            if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $report -> low high]} {
+                utl::error FLW 118 "no capacitance reported for [$net getName]"
+            }
+            set largest [expr {max($largest, $high eq "" ? $low : $high)}]
+            foreach load [$net getITerms] {
+                if {$load ne $iterm && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} { incr buffered }
+            }
+        }
+        set path  [lindex [find_timing_paths -from [get_pins [$macro getName]/A_CLK] -path_delay max -scenes slow -sort_by_slack] 0]
+        set slack [expr {$path eq "" ? "none" : [format %.3f [expr {[$path slack] * 1e9}]]}]
+        utl::info FLW 119 [format "%s %s: largest A_DOUT load %.1f fF, %d buffers, read slack %s ns" \
+            $stage [$macro getName] [expr {$largest * 1000.0}] $buffered $slack]
+        if {$largest > 0.032 || $buffered} { incr misses }
+    }
+    if {$misses} { utl::warn FLW 120 "$stage: $misses SRAMs with an A_DOUT net over 32 fF or buffered" }
+    return $misses
+}
+
 # ------------------------------------------------------------------------------
 # Stage databases
 # ------------------------------------------------------------------------------

@@ -16,7 +16,7 @@ set threads  [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 # ------------------------------------------------------------------------------
 
 set utilization_min 45.0
-set utilization_max 55.0
+set utilization_max 53.0
 set halo            10.0
 set core_pads       5
 set ir_limit_pct    2.0
@@ -507,7 +507,7 @@ attempt measure_utilization {
     figure cell_area_excludes     "CORE SPACER (fill, decap) and CORE WELLTAP (tap) cells"
     figure utilization_pct        [format %.1f $percent]
     verdict [expr {$percent >= $utilization_min && $percent <= $utilization_max}] measure_utilization \
-        [format "%.1f%% of the reachable core, band %.1f%% to %.1f%% around the 53%% plan" $percent $utilization_min $utilization_max]
+        [format "%.1f%% of the reachable core, at least %.1f%% and at most %.1f%%" $percent $utilization_min $utilization_max]
 }
 
 # ------------------------------------------------------------------------------
