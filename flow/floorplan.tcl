@@ -98,8 +98,10 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 # channels the global route overflowed there by 41 at pair D, 9 at C, 4 at B
 # and 2 at A, so the channels are widened in proportion. At 70 um, pair C's
 # west mouth still overflowed by 3 after 30 rounds, so it gets pair D's 80.
-set channel(A) 70.0
-set channel(B) 70.0
+# With both read register bands in a 70 um channel, most of pairs A and B's
+# input registers found no room there, so every channel is 80 um.
+set channel(A) 80.0
+set channel(B) 80.0
 set channel(C) 80.0
 set channel(D) 80.0
 foreach pair {A B C D} {

@@ -8,16 +8,18 @@ load_stage grid
 set_dont_use $dont_use_cells
 
 # ------------------------------------------------------------------------------
-# SRAM read registers
+# SRAM registers
 # ------------------------------------------------------------------------------
 
 # An SRAM output leaves the macro 5.5 ns after its clock at the slow corner.
-# In release 1.2 the capture registers sat up to a few hundred microns from
-# the pins, so the nets needed buffers to stay under the macro's 64 fF and the
-# worst setup path (bank 3, dout[39], +0.015 ns) ran through them. Each
-# macro's capture registers and the enable gates in front of them are held
-# in a band of rows along its pin edge, beyond the halo, for every stage that
-# follows.
+# In release 1.2 the capture registers sat up to 256 um from the pins, so the
+# nets needed buffers to stay under the macro's 64 fF and the worst setup
+# path (bank 3, dout[39], +0.015 ns) ran through them. Each macro's capture
+# registers and the enable gates in front of them are held in a band of rows
+# along its pin edge, beyond the halo, for every stage that follows. The
+# falling-edge input registers, whose half-cycle paths end at the macro's
+# setup, get the next band: left outside the channel, their nets went over
+# the macro and reached 0.54 pF at the global route (run place-4).
 proc read_cone {iterm depth} {
     set cells {}
     set net [$iterm getNet]
@@ -35,6 +37,20 @@ proc read_cone {iterm depth} {
     return $cells
 }
 
+proc input_register {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return {} }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [[$driver getInst] findITerm CLK] ne "NULL"} { return [list [$driver getInst]] }
+    }
+    return {}
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set row_height [expr {round(3.78 * $dbu)}]
@@ -44,47 +60,64 @@ set bands      {}
 
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock] || [$macro isPad]} continue
-
-    set members   {}
-    set pin_x     [dict create]
-    set edge_y    {}
+    set box    [$macro getBBox]
+    set pin_x  [dict create read {} write {}]
+    set edge_y {}
     foreach iterm [$macro getITerms] {
-        if {![$iterm isOutputSignal] || ![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
-        set pin [$iterm getBBox]
-        lappend edge_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        foreach inst [read_cone $iterm 0] {
-            if {![dict exists $pin_x $inst]} { dict set pin_x $inst [expr {([$pin xMin] + [$pin xMax]) / 2}] }
+        set pin_name [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal] && [string match A_DOUT* $pin_name]} {
+            set kind  read
+            set cells [read_cone $iterm 0]
+        } elseif {[regexp {^A_(ADDR|DIN|MEN|WEN|REN)} $pin_name]} {
+            set kind  write
+            set cells [input_register $iterm]
+        } else {
+            continue
+        }
+        lassign [pin_center $iterm] x y
+        lappend edge_y $y
+        foreach inst $cells {
+            if {![dict exists $pin_x $kind $inst]} { dict set pin_x $kind $inst $x }
         }
     }
-    set members   [dict keys $pin_x]
-    set registers [llength [lsearch -all -inline -not [lmap inst $members {$inst findITerm CLK}] NULL]]
-    if {!$registers} { utl::error FLW 116 "no read registers found at [$macro getName]" }
-
-    # Rows for the members at half density, two at least
-    set area 0.0
-    foreach inst $members {
-        set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
-    }
-    set box   [$macro getBBox]
-    set rows  [expr {max(2, int(ceil($area / 0.5 / [$box getDX] / $row_height)))}]
-    set pin_y [expr {[tcl::mathop::+ {*}$edge_y] / [llength $edge_y]}]
-    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
-        set top    [expr {$core_y + (([$box yMin] - $halo - $core_y) / $row_height) * $row_height}]
-        set bottom [expr {$top - $rows * $row_height}]
+    set pin_y  [expr {[tcl::mathop::+ {*}$edge_y] / [llength $edge_y]}]
+    set facing [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? "down" : "up"}]
+    if {$facing eq "down"} {
+        set edge [expr {$core_y + (([$box yMin] - $halo - $core_y) / $row_height) * $row_height}]
     } else {
-        set bottom [expr {$core_y + (([$box yMax] + $halo - $core_y + $row_height - 1) / $row_height) * $row_height}]
-        set top    [expr {$bottom + $rows * $row_height}]
+        set edge [expr {$core_y + (([$box yMax] + $halo - $core_y + $row_height - 1) / $row_height) * $row_height}]
     }
-    lappend bands [list $macro $members [list [$box xMin] $bottom [$box xMax] $top]]
 
-    # Each member starts in front of its own pin and stays there while the
-    # rest is placed around it
-    set middle [expr {($bottom + $top) / 2 - $row_height / 2}]
-    dict for {inst x} $pin_x {
-        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $middle
-        $inst setPlacementStatus FIRM
+    # Rows for each band at 70% density, two at least, the read band first
+    foreach kind {read write} {
+        set members [dict keys [dict get $pin_x $kind]]
+        set registers [llength [lsearch -all -inline -not [lmap inst $members {$inst findITerm CLK}] NULL]]
+        if {!$registers} { utl::error FLW 126 "no $kind registers found at [$macro getName]" }
+        set area 0.0
+        foreach inst $members {
+            set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+        }
+        set rows [expr {max(2, int(ceil($area / 0.7 / [$box getDX] / $row_height)))}]
+        if {$facing eq "down"} {
+            set top    $edge
+            set bottom [expr {$edge - $rows * $row_height}]
+            set edge   $bottom
+        } else {
+            set bottom $edge
+            set top    [expr {$edge + $rows * $row_height}]
+            set edge   $top
+        }
+        lappend bands [list "[$macro getName]_$kind" $kind $members [list [$box xMin] $bottom [$box xMax] $top]]
+
+        # Each member starts in front of its own pin and stays there while
+        # the rest is placed around it
+        set middle [expr {($bottom + $top) / 2 - $row_height / 2}]
+        dict for {inst x} [dict get $pin_x $kind] {
+            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $middle
+            $inst setPlacementStatus FIRM
+        }
+        utl::info FLW 127 "[$macro getName]: [llength $members] $kind cells, $registers registers, in $rows rows along the pins"
     }
-    utl::info FLW 117 "[$macro getName]: [llength $members] read cells, $registers registers, in $rows rows along the pins"
 }
 
 # With one site of padding on each side the cells need 63% of the free area,
@@ -94,11 +127,17 @@ global_placement \
     -density 0.65 \
     -pad_left 1 -pad_right 1
 
-# The placer diverged on regions this narrow (GPL-0304), so the bands become
-# regions only for legalization and every later stage
+# The placer diverged on regions this narrow (GPL-0304), so the read bands
+# become regions only for legalization and every later stage. The input
+# registers are set free where they start: as regions too, the four bands
+# took 12 of a channel's 15 rows and legalization found no site for 22
+# repair cells left in the rest (run place-6).
 foreach band $bands {
-    lassign $band macro members box
-    set name   "[$macro getName]_read"
+    lassign $band name kind members box
+    if {$kind eq "write"} {
+        foreach inst $members { $inst setPlacementStatus PLACED }
+        continue
+    }
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}$box

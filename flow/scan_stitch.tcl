@@ -397,8 +397,10 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     utl::error FLW 36 "chains differ by more than one flop: $lengths"
 }
 
-# Lockups and their ties start on their flops
-detailed_placement -max_displacement {100 100}
+# Lockups and their ties start on their flops. The register bands along the
+# SRAM pins leave the channels full, and seven wrapper cells found no site
+# within 100 um there (run place-6), so the wider second pass may serve.
+legalize
 
 connect_supplies
 save_stage scan_stitch

@@ -263,20 +263,25 @@ proc sram_read_figures {stage} {
             report_net -corner slow -digits 5 [$net getName]
             set report [sta::redirect_string_end]
             if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $report -> low high]} {
-                utl::error FLW 118 "no capacitance reported for [$net getName]"
+                utl::error FLW 128 "no capacitance reported for [$net getName]"
             }
             set largest [expr {max($largest, $high eq "" ? $low : $high)}]
             foreach load [$net getITerms] {
                 if {$load ne $iterm && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} { incr buffered }
             }
         }
-        set path  [lindex [find_timing_paths -from [get_pins [$macro getName]/A_CLK] -path_delay max -scenes slow -sort_by_slack] 0]
-        set slack [expr {$path eq "" ? "none" : [format %.3f [expr {[$path slack] * 1e9}]]}]
-        utl::info FLW 119 [format "%s %s: largest A_DOUT load %.1f fF, %d buffers, read slack %s ns" \
-            $stage [$macro getName] [expr {$largest * 1000.0}] $buffered $slack]
+        set name  [$macro getName]
+        set slack {}
+        foreach direction {-from -to} pins [list [get_pins $name/A_CLK] [get_pins $name/A_* -filter "direction == input"]] {
+            set path [lindex [find_timing_paths $direction $pins -path_delay max -scenes slow -sort_by_slack] 0]
+            if {$path eq ""} { utl::error FLW 131 "no timed path at $name" }
+            lappend slack [format %.3f [expr {[$path slack] * 1e9}]]
+        }
+        utl::info FLW 129 [format "%s %s: largest A_DOUT load %.1f fF, %d buffers, read slack %s ns, write slack %s ns" \
+            $stage [$macro getName] [expr {$largest * 1000.0}] $buffered {*}$slack]
         if {$largest > 0.032 || $buffered} { incr misses }
     }
-    if {$misses} { utl::warn FLW 120 "$stage: $misses SRAMs with an A_DOUT net over 32 fF or buffered" }
+    if {$misses} { utl::warn FLW 130 "$stage: $misses SRAMs with an A_DOUT net over 32 fF or buffered" }
     return $misses
 }
 
