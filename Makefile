@@ -26,7 +26,7 @@ stage = @mkdir -p $(BUILD)/logs && $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/
         || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 
 .PHONY: test function synth floorplan place route gds handoff handoff-check handoff-check-bad signoff netlist-sim \
-        measure measure-bad sram-paths ci reports check-modes check-layout check-floorplan check-floorplan-bad check-route-gate-bad \
+        measure measure-bad sram-paths ci reports check-modes check-layout check-floorplan check-floorplan-final check-floorplan-bad check-route-gate-bad \
         signoff-early clean
 
 # ------------------------------------------------------------------------------
@@ -79,9 +79,9 @@ $(STAMPS)/placed:       $(STAMPS)/repair flow/detail_place.tcl FORCE ; $(stamp)
 $(STAMPS)/cts:          $(STAMPS)/placed flow/cts.tcl FORCE ; $(stamp)
 $(STAMPS)/global_route: $(STAMPS)/cts flow/global_route.tcl FORCE ; $(stamp)
 $(STAMPS)/detail_route: $(STAMPS)/global_route flow/detail_route.tcl FORCE ; $(stamp)
-$(STAMPS)/eco:          $(STAMPS)/detail_route flow/eco.tcl flow/eco_common.tcl FORCE ; $(stamp)
-$(STAMPS)/eco_size:     $(STAMPS)/eco flow/eco_size.tcl flow/eco_common.tcl FORCE ; $(stamp)
-$(STAMPS)/final:        $(STAMPS)/eco_size flow/final.tcl FORCE ; $(stamp)
+$(STAMPS)/eco:          $(STAMPS)/detail_route flow/eco.tcl flow/eco_common.tcl flow/corner_timing.tcl FORCE ; $(stamp)
+$(STAMPS)/eco_size:     $(STAMPS)/eco flow/eco_size.tcl flow/eco_common.tcl flow/corner_timing.tcl FORCE ; $(stamp)
+$(STAMPS)/final:        $(STAMPS)/eco_size flow/final.tcl flow/corner_timing.tcl FORCE ; $(stamp)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -205,6 +205,7 @@ signoff: gds handoff
 	  $(MAKE) --no-print-directory measure || side=1; \
 	  $(MAKE) --no-print-directory measure-bad || side=1; \
 	  $(MAKE) --no-print-directory unit-cells || side=1; \
+	  $(MAKE) --no-print-directory check-floorplan-final || side=1; \
 	  exit $$side ) > $(BUILD)/logs/signoff_side.log 2>&1 & side=$$!; \
 	set -o pipefail; status=0; \
 	signoff run signoff/$(DESIGN).toml --record --out $(BUILD)/signoff | tee $(BUILD)/logs/signoff.log || status=1; \
@@ -344,6 +345,14 @@ check-floorplan: $(BUILD)/scan_stitch.odb
 # The check must fail on a database with a rotated bank, a cell on the notch,
 # a cut chain, a lockup latch driving a functional input and a signal wire on
 # TopMetal1 across the notch, and name each fault
+# The same checks on the final database, where delay cells follow some
+# lockup latches and antenna diodes load the chains
+check-floorplan-final: $(FINAL)/$(DESIGN).odb
+	@mkdir -p $(BUILD)/reports
+	DB=$(FINAL)/$(DESIGN).odb CHAIN_MAP=$(BUILD)/scan_chains.map \
+	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > $(BUILD)/reports/check_floorplan_final.rpt; \
+	    status=$$?; grep -E "^(PASS|FAIL)|check_floorplan" $(BUILD)/reports/check_floorplan_final.rpt; exit $$status
+
 check-floorplan-bad: $(BUILD)/scan_stitch.odb
 	DB=$(BUILD)/scan_stitch.odb BAD=$(BUILD)/floorplan_bad.odb \
 	    openroad -no_init -exit -threads 1 tests/cases/floorplan_bad/mutate.tcl > $(BUILD)/logs/floorplan_bad.log

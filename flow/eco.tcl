@@ -23,31 +23,7 @@ set_false_path -from [get_cells scan_lockup_*]
 set spef_dir $build_dir/eco
 read_extracted routed
 report_slack
-
-# ------------------------------------------------------------------------------
-# Net snapshot
-# ------------------------------------------------------------------------------
-
-# A net is routed again when any pin on it changes: a new or resized cell, a
-# moved cell or a new connection
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-            [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return [lsort $pins]
-}
-
-proc net_snapshot {} {
-    set snapshot [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        dict set snapshot [$net getName] [net_signature $net]
-    }
-    return $snapshot
-}
+report_corners [stage_db detail_route] routed
 
 remove_fillers
 set masters [master_names]
@@ -267,14 +243,5 @@ repair_timing -hold  -hold_margin  0.05 -setup_margin 0.0 -repair_tns 100
 # ------------------------------------------------------------------------------
 
 legalize_changed $masters
-
-set after   [net_snapshot]
-set changed 0
-dict for {name signature} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $signature} { incr changed }
-}
-utl::info FLW 71 "$changed nets changed"
-unset before after
-
-reroute eco
+reroute eco $before
 finish_stage eco

@@ -12,18 +12,35 @@
 set rcx_rules     $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set rcx_corner_set 0
 
-# The extraction drops the router's patches from the database, which left
-# 19,000 minimum-area misses on Metal2 to Metal4 in sign-off (run
-# signoff-3). It therefore runs only on a database that is saved as it
-# stands: the stage's input, or the stage's output after save_stage.
+# The extraction orders every signal wire as a tree and writes it again
+# without the router's patches. A database saved so left 19,000 minimum-area
+# misses on Metal2 to Metal4 in sign-off (run signoff-3), and the router
+# refused 42 of the rewritten wires at SRAM and pad pins with DRT-1010
+# (non-orthogonal wire) when it ran again in the same session. Each wire is
+# therefore set aside while a copy of it is extracted, and put back after.
 proc read_extracted {name} {
     if {!$::rcx_corner_set} {
         define_process_corner -ext_model_index 0 X
         set ::rcx_corner_set 1
     }
     file mkdir $::spef_dir
+
+    set routed {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} continue
+        $wire detach
+        [odb::dbWire_create $net] append $wire
+        lappend routed $net $wire
+    }
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $::spef_dir/$name.spef
+    foreach {net wire} $routed {
+        odb::dbWire_destroy [$net getWire]
+        $wire attach $net
+        $net setWireOrdered 0
+    }
+
     read_scaled $name 1.0
 }
 
@@ -49,11 +66,19 @@ proc read_scaled {name factor} {
 }
 
 proc report_slack {} {
-    report_worst_slack -max -digits 3
-    report_tns -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -min -digits 3
     report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Setup and hold of a saved database on a nominal extraction, each corner in
+# a session of its own as sign-off times it. With both corners loaded, the
+# llr_clk capture path took the slow corner's delays at the fast one and
+# read hold -0.632 ns at llr_data[0], which sign-off read at +6.127 ns.
+proc report_corners {database name} {
+    set command [list env DB=$database SPEF=$::spef_dir/$name.spef STAGE=[file rootname [file tail $database]]_$name \
+        openroad -no_init -exit -threads [ord::thread_count] $::project_dir/flow/corner_timing.tcl]
+    set failed [catch {exec {*}$command 2>@1} output]
+    foreach line [split $output "\n"] { utl::report $line }
+    if {$failed} { utl::error FLW 68 "corner timing of $database on $name.spef failed" }
 }
 
 # ------------------------------------------------------------------------------
@@ -87,19 +112,72 @@ proc legalize_changed {masters} {
 # Route
 # ------------------------------------------------------------------------------
 
-# After repair the router stopped on 38 wires with DRT-1010 (non-orthogonal
-# segments), on nets to SRAM and pad pins whose wires the same router had
-# read cleanly before repair (run eco-1). Every signal wire is therefore
-# routed again, inside the guides of the first route where a net's pins are
-# unchanged and in new guides where they changed. Antenna rounds follow
-# while they reduce the count, three at most, each routing the changed nets
-# again: one round left 17 nets over their ratio in run route-2.
-proc reroute {stage} {
-    set block [ord::get_db_block]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
+# A net is routed again when any pin on it changes: a new or resized cell, a
+# moved cell or a new connection
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+            [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
+    return [lsort $pins]
+}
+
+proc net_snapshot {} {
+    set snapshot [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set snapshot [$net getName] [net_signature $net]
+    }
+    return $snapshot
+}
+
+# A new or moved cell can take the access of a pin whose net kept its wire,
+# and the router then stops with DRT-1231. The wires of the nets named are
+# destroyed and the route is started again, three times at most.
+proc route_detailed {route_args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} return
+
+        set nets [dict create]
+        foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+            set split [string last / $pin]
+            set name  [string range $pin 0 [expr {$split - 1}]]
+            set inst  [$block findInst $name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+        if {![dict size $nets] || $attempt > 3} { error $message }
+        utl::warn FLW 116 "pins without access on [join [dict keys $nets] {, }]: their wires are routed again"
+        foreach net [dict values $nets] {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+}
+
+# Only the nets that changed since BEFORE, a net_snapshot, lose their wires.
+# The others keep theirs, patches included, so that the extraction reads them
+# as they were. Antenna rounds follow while they reduce the count, three at
+# most: one round left 17 nets over their ratio in run route-2.
+proc reroute {stage before} {
+    set block   [ord::get_db_block]
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+        incr changed
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    utl::info FLW 71 "$stage: $changed nets changed and routed again"
     global_route -end_incremental \
         -congestion_report_file $::build_dir/reports/congestion_markers_$stage.rpt
 
@@ -108,16 +186,21 @@ proc reroute {stage} {
         -drc_report_iter_step 5 \
         -verbose              1 \
         -output_drc           $::build_dir/reports/${stage}_drc.rpt]
-    detailed_route {*}$route_args
+    route_detailed $route_args
 
     set violations [check_antennas]
     for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
         repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
-        detailed_route {*}$route_args
+        route_detailed $route_args
         set left [check_antennas]
         utl::info FLW 72 "antenna round $round: $violations nets before, $left after"
         if {$left >= $violations} break
         set violations $left
+    }
+
+    set markers [drt::detailed_route_num_drvs]
+    if {$markers > 0} {
+        utl::error FLW 117 "$stage: the detailed route ends with $markers violations ($::build_dir/reports/${stage}_drc.rpt)"
     }
 }
 
@@ -136,4 +219,5 @@ proc finish_stage {stage} {
 
     read_extracted repaired
     report_slack
+    report_corners [stage_db $stage] repaired
 }

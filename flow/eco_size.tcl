@@ -27,9 +27,11 @@ set_false_path -from [get_cells scan_lockup_*]
 set spef_dir $build_dir/eco_size
 read_extracted routed
 report_slack
+report_corners [stage_db eco] routed
 
 remove_fillers
 set masters [master_names]
+set before  [net_snapshot]
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
@@ -126,6 +128,10 @@ proc buffer_at_driver {inst net_name {output ""}} {
     } else {
         set name     "[$inst getName]_drive"
         set location [$inst getLocation]
+    }
+    if {[$block findInst $name] ne "NULL"} {
+        utl::warn FLW 118 "[$inst getName]/[[$output getMTerm] getName] is over a limit behind its own buffer $name"
+        return 0
     }
     utl::info FLW 77 "[$inst getName]/[[$output getMTerm] getName]: buffered at the driver as $name"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
@@ -230,46 +236,49 @@ repair_setup_hold
 # ------------------------------------------------------------------------------
 
 legalize_changed $masters
-reroute eco_size
+reroute eco_size $before
 finish_stage eco_size
 
 # ------------------------------------------------------------------------------
 # Rounds on the rerouted result
 # ------------------------------------------------------------------------------
 
-# The reroute lays every wire again, and the new sizes load other nets. After
-# it, this stage's own extraction read fanout7933/X (sg13g2_buf_1) at 344 fF
-# against 300 fF and the edges of _204919_/Y at 2.521 ns against 2.507 ns,
-# as sign-off did, and it ended without repairing them (run release-1.1).
-# Each round therefore reads the rerouted extraction with 10% more
-# capacitance, so that a wire that the next reroute lays a little longer
-# stays inside its limit; every driver over a limit there gets its largest
-# size or a buffer, setup and hold are repaired as above on the extraction
-# itself, and every wire is routed again. Two repair rounds at most; what a
-# third look still finds is named.
-set margin 0.10
-for {set round 1} {$round <= 3} {incr round} {
+# The new sizes and buffers load other nets, and rerouted wires come out a
+# little longer. After the reroute, this stage's own extraction read
+# fanout7933/X (sg13g2_buf_1) at 344 fF against 300 fF and the edges of
+# _204919_/Y at 2.521 ns against 2.507 ns, as sign-off did, and the stage
+# ended without repairing them (run release-1.1). Each round therefore reads the extraction with 10% more
+# capacitance; every driver over a limit there gets its largest size or a
+# buffer, setup and hold are repaired as above on the extraction itself, and
+# the changed nets are routed again. Rounds go on until that look finds
+# nothing, and a look after the last round names what is left.
+set margin      0.10
+set round_limit 6
+for {set round 1} {$round <= $round_limit + 1} {incr round} {
     read_scaled repaired [expr {1.0 + $margin}]
     set entries [concat [violating_drivers] [loaded_macro_outputs 0.0]]
     if {![llength $entries]} {
         utl::info FLW 86 "round $round: no driver over a slew or capacitance limit with [expr {round($margin * 100)}]% more capacitance"
         break
     }
-    if {$round == 3} {
+    if {$round > $round_limit} {
         foreach entry $entries {
             lassign $entry inst net_name iterm
-            utl::warn FLW 87 "over a limit with [expr {round($::margin * 100)}]% more capacitance after two rounds: [$inst getName] on $net_name"
+            set driver [$inst getName]
+            if {$iterm ne ""} { append driver /[[$iterm getMTerm] getName] }
+            utl::warn FLW 87 "over a limit with [expr {round($margin * 100)}]% more capacitance after $round_limit rounds: $driver on $net_name"
         }
         break
     }
     read_scaled repaired 1.0
     remove_fillers
     set masters [master_names]
+    set before  [net_snapshot]
     global_route -start_incremental
     lassign [repair_drivers $entries] resized buffered
     utl::info FLW 88 "round $round: $resized drivers resized, $buffered buffered at the driver"
     repair_setup_hold
     legalize_changed $masters
-    reroute eco_size_$round
+    reroute eco_size_$round $before
     finish_stage eco_size
 }

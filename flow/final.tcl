@@ -29,6 +29,24 @@ check_placement -verbose
 if {![design_is_routed]} { utl::error FLW 60 "nets without a detailed route" }
 
 # ------------------------------------------------------------------------------
+# Closing timing
+# ------------------------------------------------------------------------------
+
+# Every mode on the closing extraction of eco_size, whose database differs
+# from this one only in net names. Each corner runs in an openroad session
+# of its own: with both corners loaded, eco_size read a hold miss of -0.632
+# ns at llr_data[0] that sign-off, one corner at a time, read at +6.127 ns.
+set timing_command [list env DB=[stage_db eco_size] SPEF=$build_dir/eco_size/repaired.spef STAGE=final \
+    "MODES=func shift capture bist" openroad -no_init -exit -threads [ord::thread_count] \
+    $project_dir/flow/corner_timing.tcl]
+set timing_failed [catch {exec {*}$timing_command 2>@1} timing]
+foreach line [split $timing "\n"] {
+    if {[regexp {^(\[INFO ORD|OpenROAD|Features|This program|Components)} $line]} continue
+    utl::report $line
+}
+if {$timing_failed} { utl::error FLW 67 "corner timing of the final database failed" }
+
+# ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_floorplan.tcl  -  placed design against floorplan and scan targets
+# check_floorplan.tcl  -  layout against floorplan and scan targets
 # ==============================================================================
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
@@ -396,22 +396,43 @@ proc output_cone {port} {
     return $cone
 }
 
-# The scan flop or lockup latch that a net feeds, through repair buffers
-proc next_in_chain {net} {
+# Repair buffers, and on a routed database the delay cells after lockup
+# latches, pass a scan path on unchanged. Antenna diodes load its nets but
+# carry no signal.
+proc is_repeater {inst} { return [regexp {^sg13g2_(buf|dlygate)} [master_of $inst]] }
+
+proc is_diode {inst} { return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}] }
+
+# The nets that a net reaches through repeaters, itself included
+proc repeated_nets {net} {
+    set found    [dict create]
     set frontier [list $net]
-    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
-        set buffered {}
+    while {[llength $frontier]} {
+        set next {}
         foreach n $frontier {
+            if {$n eq "NULL" || [dict exists $found $n]} continue
+            dict set found $n 1
             foreach iterm [$n getITerms] {
-                set pin [[$iterm getMTerm] getName]
-                set inst [$iterm getInst]
-                if {$pin eq "SCD" || ($pin eq "D" && [master_of $inst] eq "sg13g2_dllrq_1")} { return $inst }
-                if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [master_of $inst]]} {
-                    lappend buffered [[$inst findITerm X] getNet]
+                if {[[$iterm getMTerm] getName] eq "A" && [is_repeater [$iterm getInst]]} {
+                    lappend next [[[$iterm getInst] findITerm X] getNet]
                 }
             }
         }
-        set frontier $buffered
+        set frontier $next
+    }
+    return [dict keys $found]
+}
+
+# The scan flop or lockup latch that a net feeds. The whole repeater tree is
+# searched, because a functional output can reach the next scan input six
+# buffers down (bank 4's rd_data[29] in chain 6 after repair).
+proc next_in_chain {net} {
+    foreach n [repeated_nets $net] {
+        foreach iterm [$n getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set inst [$iterm getInst]
+            if {$pin eq "SCD" || ($pin eq "D" && [master_of $inst] eq "sg13g2_dllrq_1")} { return $inst }
+        }
     }
     return NULL
 }
@@ -493,9 +514,10 @@ check scan_chains {
     result [expr {[llength $problems] == 0}] scan_chains [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "$chain_count chains of [join $lengths {, }] flops, $lockups lockup latches"}]
 }
 
-# Every load of a lockup latch, through buffers and delay cells, is a scan
-# data pin of a flop whose scan enable is the scan_en pin, so the func and
-# bist modes can drop paths from the latches while scan_en is held at 0
+# Every load of a lockup latch, followed through repeaters and with antenna
+# diodes left aside, is a scan data pin of a flop whose scan enable is the
+# scan_en pin, so the func and bist modes can drop paths from the latches
+# while scan_en is held at 0
 proc enable_net {net} {
     for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
         set driver [driver_of $net]
@@ -514,24 +536,18 @@ check lockup_loads {
     foreach inst $cells {
         if {![string match scan_lockup_* [$inst getName]] || [master_of $inst] ne "sg13g2_dllrq_1"} continue
         incr latches
-        set frontier [list [[$inst findITerm Q] getNet]]
-        for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
-            set next {}
-            foreach net $frontier {
-                foreach iterm [$net getITerms] {
-                    if {![$iterm isInputSignal]} continue
-                    set load [$iterm getInst]
-                    set pin  [[$iterm getMTerm] getName]
-                    if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [master_of $load]]} {
-                        lappend next [[$load findITerm X] getNet]
-                    } elseif {$pin ne "SCD"} {
-                        lappend problems "[$inst getName] drives [$load getName]/$pin"
-                    } elseif {[enable_net [[$load findITerm SCE] getNet]] ne $scan_en} {
-                        lappend problems "[$load getName] takes its scan enable from elsewhere"
-                    }
+        foreach net [repeated_nets [[$inst findITerm Q] getNet]] {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                set pin  [[$iterm getMTerm] getName]
+                if {[is_diode $load] || ($pin eq "A" && [is_repeater $load])} continue
+                if {$pin ne "SCD"} {
+                    lappend problems "[$inst getName] drives [$load getName]/$pin"
+                } elseif {[enable_net [[$load findITerm SCE] getNet]] ne $scan_en} {
+                    lappend problems "[$load getName] takes its scan enable from elsewhere"
                 }
             }
-            set frontier $next
         }
     }
     if {!$latches} { lappend problems "no lockup latch found" }
