@@ -14,7 +14,7 @@ set_dont_use $dont_use_cells
 
 # The tree builder gives macros a tree of their own, which clocked the SRAMs
 # 2.5 ns ahead of the registers around them. Their clock pins are taken off
-# here and hung on the register tree's leaves once it is built.
+# here and hung on the register tree once it is built.
 set block [ord::get_db_block]
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
@@ -27,17 +27,27 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 50 "took [llength $sram_clock_pins] SRAM clock pins off the clock nets"
 
+# The register tree of clk takes the name of the SRAMs' clock net
+set clock_net [lindex $sram_clock_pins 0 1]
+if {$clock_net eq "NULL"} { utl::error FLW 55 "no clock net found at the SRAMs" }
+set clock_tree "[$clock_net getName]_regs"
+
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay
 # at 8 sinks and the trunk is buffered every 200 um. Dummy loads are left
-# out, because the tree builder finds no layout for its inverter.
+# out, because the tree builder finds no layout for its inverter. A leaf
+# drives at most 8 flops within 60 um, which buf_4 does with edges under
+# 0.13 ns at the slow corner. With buf_16 leaves the tree took 39% of the
+# chip's power.
 repair_clock_inverters
 clock_tree_synthesis \
     -buf_list                     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf                     sg13g2_buf_16 \
+    -tree_buf                     sg13g2_buf_16 \
+    -sink_clustering_buffer       sg13g2_buf_4 \
     -sink_clustering_enable \
     -sink_clustering_size         8 \
     -sink_clustering_max_diameter 60 \
@@ -57,64 +67,158 @@ legalize
 hold_clock_mux 1
 
 # ------------------------------------------------------------------------------
-# SRAMs on the register tree
+# Arrivals on the register tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM takes the nearest leaf of its own clock's register tree that has
-# room for both of its clock pins within the fanout limit of 8
-proc leaves_of {net_name} {
-    set leaves {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match "clkbuf_leaf_*_$net_name" [$inst getName]]} continue
-        lappend leaves $inst
-    }
-    return $leaves
+# Arrivals are read without derate, as the tree's own figures
+set_propagated_clock [all_clocks]
+unset_timing_derate
+estimate_parasitics -placement
+
+proc arrival {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    return [get_property [get_pins $name] arrival_max_rise]
 }
 
-proc leaf_fanout {leaf} { return [expr {[llength [[[$leaf findITerm X] getNet] getITerms]] - 1}] }
+proc tree_buffers {tree} {
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "clkbuf_*_$tree" [$inst getName]]} { lappend buffers $inst }
+    }
+    return $buffers
+}
+
+# Rising-edge register clock pins on a net, and on all nets of a tree
+proc registers_on {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} continue
+        lappend registers $iterm
+    }
+    return $registers
+}
+
+proc tree_registers {tree} {
+    set registers {}
+    foreach buffer [tree_buffers $tree] {
+        lappend registers {*}[registers_on [[$buffer findITerm X] getNet]]
+    }
+    if {![llength $registers]} { utl::error FLW 134 "no registers on the tree of $tree" }
+    return $registers
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms { set sum [expr {$sum + [arrival $iterm]}] }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+proc fanout {net} { return [expr {[llength [$net getITerms]] - 1}] }
 
 proc pin_center {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Each hung sink takes the net of the tree whose arrival, plus the wire to
+# the sink at 0.15 ps/um, comes nearest its target, among the nets within
+# 300 um that have room for its pins within the fanout limit of 8
+proc hang {iterms tree target {drivers clkbuf_*}} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [pin_center [lindex $iterms 0]] pin_x pin_y
+    set best ""
+    foreach buffer [tree_buffers $tree] {
+        if {![string match $drivers [$buffer getName]]} continue
+        set output [$buffer findITerm X]
+        set net    [$output getNet]
+        if {[fanout $net] + [llength $iterms] > 8} continue
+        lassign [pin_center $output] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance > 300} continue
+        set miss [expr {abs([arrival $output] + 0.00015 * $distance - $target)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best      $net
+            set best_miss $miss
+        }
+    }
+    if {$best eq ""} { utl::error FLW 52 "no tree net with room within 300 um of [[[lindex $iterms 0] getInst] getName]" }
+    foreach iterm $iterms { $iterm connect $best }
+    return $best
+}
+
+# ------------------------------------------------------------------------------
+# Register tree balance
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves a few registers on branch buffers, where they are
+# clocked 0.15 ns early. They move to the leaf nearest the mean.
+set clock_mean [mean_arrival [tree_registers $clock_tree]]
+set moved 0
+foreach iterm [tree_registers $clock_tree] {
+    if {[string match clkbuf_leaf_* [[[[$iterm getNet] getFirstOutput] getInst] getName]]} continue
+    $iterm disconnect
+    hang [list $iterm] $clock_tree $clock_mean clkbuf_leaf_*
+    incr moved
+}
+utl::info FLW 135 "moved $moved registers from branch buffers to the leaves"
+
+estimate_parasitics -placement
+set registers [tree_registers $clock_tree]
+set clock_mean [mean_arrival $registers]
+set arrivals [lsort -real [lmap iterm $registers {arrival $iterm}]]
+utl::info FLW 57 [format "register tree of clk: %d registers from %.3f to %.3f ns, mean %.3f ns" \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $clock_mean]
+
+# ------------------------------------------------------------------------------
+# SRAMs and the BIST clock gate on the register tree
+# ------------------------------------------------------------------------------
+
+# The SRAMs are clocked 0.2 ns ahead of the registers, which moves that much
+# setup slack from the falling-edge input paths of the macros to their read
+# paths
+set sram_lead 0.2
+
 set srams {}
 foreach entry $sram_clock_pins {
     lassign $entry iterm net
-    dict lappend srams [$iterm getInst] [list $iterm $net]
+    if {$net eq "NULL"} { utl::error FLW 133 "no clock net found at [[$iterm getInst] getName]" }
+    dict lappend srams [$iterm getInst] $iterm
+    dict set sram_tree [$iterm getInst] "[$net getName]_regs"
+}
+set hung {}
+dict for {sram pins} $srams {
+    set tree [dict get $sram_tree $sram]
+    set target [expr {[mean_arrival [tree_registers $tree]] - $sram_lead}]
+    set net [hang $pins $tree $target]
+    lappend hung [list [lindex $pins 0] $target]
+    utl::info FLW 53 "[$sram getName] on [$net getName], target [format %.3f $target] ns"
 }
 
 # The BIST engine's clock gate lands on the macro tree too, 1.8 ns ahead of
-# the register that drives its enable, so it moves to a leaf as well
+# the register that drives its enable. It is hung first on a net near the
+# mean, and then as far ahead of the mean as its own tree is deep.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set iterm [$inst findITerm CLK]
-    set net   [$iterm getNet]
-    regsub {^clknet_[0-9_]*(leaf_)?} [$net getName] "" root_name
-    $iterm disconnect
-    dict lappend srams $inst [list $iterm [$block findNet $root_name]]
+    set clock_pin [$inst findITerm CLK]
+    regsub {^clknet_[0-9_]*(leaf_)?} [[$clock_pin getNet] getName] "" root_name
+    set tree "${root_name}_regs"
+    $clock_pin disconnect
+    hang [list $clock_pin] $tree $clock_mean
+
+    set gated [[$inst findITerm GCLK] getNet]
+    set depth [expr {[mean_arrival [tree_registers [$gated getName]]] - [arrival $clock_pin]}]
+    $clock_pin disconnect
+    set target [expr {$clock_mean - $depth}]
+    set net [hang [list $clock_pin] $tree $target]
+    lappend hung [list $clock_pin $target]
+    utl::info FLW 132 "[$inst getName] on [$net getName], [format %.3f $depth] ns ahead of its registers"
 }
 
-dict for {sram pins} $srams {
-    set source_net [lindex $pins 0 1]
-    if {$source_net eq "NULL"} { utl::error FLW 55 "no clock root found for [$sram getName]" }
-    set leaves [leaves_of "[$source_net getName]_regs"]
-    if {![llength $leaves]} { utl::error FLW 51 "no register tree leaves for [$source_net getName]" }
-    lassign [pin_center [lindex $pins 0 0]] pin_x pin_y
-    set best ""
-    foreach leaf $leaves {
-        if {[leaf_fanout $leaf] + [llength $pins] > 8} continue
-        lassign [pin_center [$leaf findITerm X]] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best          $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { utl::error FLW 52 "no leaf with room for [$sram getName]" }
-    set leaf_net [[$best findITerm X] getNet]
-    foreach pin $pins { [lindex $pin 0] connect $leaf_net }
-    utl::info FLW 53 "[$sram getName] on [$leaf_net getName], [expr {$best_distance / 1000.0}] um away"
+estimate_parasitics -placement
+foreach entry $hung {
+    lassign $entry iterm target
+    utl::info FLW 59 "[[$iterm getInst] getName] clocked at [format %.3f [arrival $iterm]] ns, target [format %.3f $target] ns"
 }
 
 # ------------------------------------------------------------------------------

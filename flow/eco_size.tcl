@@ -282,3 +282,5 @@ for {set round 1} {$round <= $round_limit + 1} {incr round} {
     reroute eco_size_$round $before
     finish_stage eco_size
 }
+
+sram_read_figures eco_size
