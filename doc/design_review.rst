@@ -455,3 +455,106 @@ function-2).
        edge (run function-3, not part of the bench). The mutant that starts
        the engine one cycle later survives, because it differs only inside
        the window that the text leaves open.
+
+
+3. Floorplan of the Second Freeze
+=================================
+
+The outline of section 10.5 of the specification grew to a core of 2,046 um
+and a die of 2,756 um, and each SRAM's read registers moved into a band
+region along its pin edge. The new floorplan was reviewed from the
+specification and the floorplan alone (scripts, the power-grid database and
+the globally placed database of run place-4), by working six cases through
+it with figures computed from the databases and the kit's views: the pad
+ring, the channels against the bank buses, the notch, the grid and its
+static drop, the paths that cross the core, and the scan chains that pass
+the notch.
+
+The pad ring has no gap or overlap, every gap fills exactly with the kit's
+I/O fillers, and every supply pad has a filler on both sides. A hand
+estimate of the static drop at 1.25 times the release 1.2 power gives 17.3
+mV (1.44%) as an upper bound, and a nodal solve of the same network 7.7 mV
+on VDD and 6.7 mV on VSS; the larger outline adds about 0.5% to the drop of
+the 1,972 um core, against the 1.6% limit at workload power. The longest
+full-cycle wire (BIST engine to bank 7's collar, 2,435 um) takes about 1.36
+ns of repeated wire at the slow corner, and the longest half-cycle wire
+about 0.53 ns of the 2.4 ns left. Those cases hold. The faults found are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R28
+     - With four-row read bands in 70 um channels, the bands of pairs A and
+       B take 8 of the 12 channel rows at 43% fill, and 145 and 150 of the
+       178 falling-edge input registers of those pairs and all four pair
+       ports are placed outside their channels. Half-cycle wires then reach
+       905 um (pair port B to bank 2's ``sram_din[50]``) and 949 um (sample
+       store ``sram_din[31]``), about 0.5 ns each, against section 6.2,
+       which keeps those paths inside a channel. Every channel mouth carries
+       80% to 89% of its Metal3 and Metal5 tracks.
+     - Medium
+     - Every channel is 80 um and each read band is sized at 70% density
+       (three rows for a bank), which leaves 9 free rows in pairs A and B.
+       The input registers start in front of their own pins and are free
+       after global placement. The write slack into each SRAM is reported
+       at every global route.
+     - Placed database of run place-6: every input register within 60 um
+       of its pin. Its global route overflowed by 4,045 before repair, with
+       the cause not yet found. Open.
+   * - R29
+     - 180 rows run through the notch to the core's east edge, and one
+       straddles its lower edge, because the notch's lower edge is not on
+       the row grid. Only the hard placement blockage keeps them empty,
+       though the floorplan script says the rows give way to the notch.
+     - Low
+     - None so far. A filler trial placed no cell in the notch, and the
+       grid has no Metal1 to Metal5 shape there, so the rows cost nothing
+       but the straddling row east of the notch's west edge. Trimming the
+       rows is left open.
+     - check_floorplan notch_cells and notch_wires on the placed and final
+       databases.
+   * - R30
+     - Counted over the rows, the reachable area is 2,423,954 um2, and the
+       1,302,785 um2 of release 1.2 would fill 53.7% of it. On the placed
+       database ``make measure`` counts 2,455,153 um2, where the same cells
+       would fill 53.1%.
+     - Low
+     - The cell area is recovered before the outline is grown: section 10.5
+       derives the side from the area that the recovery leaves, with an
+       allowance for the longer wires.
+     - ``make measure`` on the final database.
+   * - R31
+     - The east IO supply pair faces the notch, 243 to 1,363 um along the
+       ring from the nine east output drivers, and the west side has no IO
+       supply pad, so the 30 mA ``smp_clk`` driver is 2,527 um from the
+       nearest IOVDD pad.
+     - Low
+     - None. The pad order is part of the interface, the ring rails join
+       every IO supply pad by abutment, and no simultaneous-switching
+       analysis was run. Listed as open.
+     - Not covered.
+   * - R32
+     - The scan chains were not stitched in the reviewed database, so the
+       hops past the notch could not be measured there. By a model, at least
+       two chains must pass the notch's southwest corner, about 1,082 um.
+     - Medium
+     - Measured on the stitched and placed database of run place-4: 9,942
+       scan hops, the longest 965 um (``scan_lockup_6_1`` to bank 5's
+       ``sram_din[6]``), one passing the notch. Repair after stitching
+       buffers them, and the shift mode is timed at sign-off.
+     - check_floorplan scan_chains on the placed database; sign-off shift
+       timing.
+   * - R33
+     - Section 10.3 gave pair C a 70 um channel where the floorplan has 80
+       um, and section 10.6 listed core Metal5 straps where the grid has
+       Metal5 only over the SRAMs.
+     - Low
+     - Both sections now state the floorplan and the grid as built.
+     - This review.

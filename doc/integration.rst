@@ -97,78 +97,77 @@ fast       1.32 V        3.6 V       -40 C        nominal - 12%
 3.1 Pinout
 ----------
 
-The die is 2,682 um square. Its 58 pads are listed below, side by side. The
+The die is 2,756 um square. Its 58 pads are listed below, side by side. The
 west and east sides are counted from south to north, and the north and south
 sides from west to east. The position is the centre of the pad cell in die
 coordinates, with the origin at the southwest corner of the die. Every pad
 cell is 80 um wide and 180 um deep. Its bond pad, a 70 um square opening on
 TopMetal2 that is also the pin of the LEF view, lies on the same axis with
 its centre 105 um from the die edge. The positions were queried from the
-final database of run route-5; the release build keeps the same pad ring
-and floorplan, and ``make measure`` on it finds every signal pad on its
-planned edge (run release-1.2).
+floorplan database of run place-6, at the outline of the second freeze.
+Release 1.2 had the same ring in a die of 2,682 um.
 
 ======  ======  ==================  ========================  ========  ========
 Side    Order   Port or supply      Cell                      x (um)    y (um)
 ======  ======  ==================  ========================  ========  ========
-West     1      ``smp_data[0]``     sg13g2_IOPadIn                 230       371
-West     2      ``smp_data[1]``     sg13g2_IOPadIn                 230       473
-West     3      ``smp_data[2]``     sg13g2_IOPadIn                 230       575
-West     4      ``smp_data[3]``     sg13g2_IOPadIn                 230       677
-West     5      ``smp_data[4]``     sg13g2_IOPadIn                 230       779
-West     6      ``smp_data[5]``     sg13g2_IOPadIn                 230       882
-West     7      ``smp_data[6]``     sg13g2_IOPadIn                 230       984
-West     8      ``smp_data[7]``     sg13g2_IOPadIn                 230     1,086
-West     9      VDD                 sg13g2_IOPadVdd                230     1,188
-West    10      VSS                 sg13g2_IOPadVss                230     1,290
-West    11      ``smp_clk``         sg13g2_IOPadOut30mA            230     1,392
-West    12      ``smp_valid``       sg13g2_IOPadIn                 230     1,494
-West    13      ``smp_data[8]``     sg13g2_IOPadIn                 230     1,596
-West    14      ``smp_data[9]``     sg13g2_IOPadIn                 230     1,698
-West    15      ``smp_data[10]``    sg13g2_IOPadIn                 230     1,800
-West    16      ``smp_data[11]``    sg13g2_IOPadIn                 230     1,903
-West    17      ``smp_data[12]``    sg13g2_IOPadIn                 230     2,005
-West    18      ``smp_data[13]``    sg13g2_IOPadIn                 230     2,107
-West    19      ``smp_data[14]``    sg13g2_IOPadIn                 230     2,209
-West    20      ``smp_data[15]``    sg13g2_IOPadIn                 230     2,311
-North    1      VDD                 sg13g2_IOPadVdd                490     2,452
-North    2      VSS                 sg13g2_IOPadVss                831     2,452
-North    3      IOVDD               sg13g2_IOPadIOVdd            1,171     2,452
-North    4      IOVSS               sg13g2_IOPadIOVss            1,511     2,452
-North    5      IOVDD               sg13g2_IOPadIOVdd            1,852     2,452
-North    6      IOVSS               sg13g2_IOPadIOVss            2,192     2,452
-East     1      ``llr_data[0]``     sg13g2_IOPadOut16mA          2,452       381
-East     2      ``llr_data[1]``     sg13g2_IOPadOut16mA          2,452       504
-East     3      ``llr_data[2]``     sg13g2_IOPadOut16mA          2,452       626
-East     4      ``llr_data[3]``     sg13g2_IOPadOut16mA          2,452       749
-East     5      VDD                 sg13g2_IOPadVdd              2,452       872
-East     6      VSS                 sg13g2_IOPadVss              2,452       994
-East     7      ``llr_clk``         sg13g2_IOPadOut30mA          2,452     1,117
-East     8      ``llr_data[4]``     sg13g2_IOPadOut16mA          2,452     1,239
-East     9      ``llr_data[5]``     sg13g2_IOPadOut16mA          2,452     1,362
-East    10      ``llr_valid``       sg13g2_IOPadOut16mA          2,452     1,484
-East    11      ``llr_msb``         sg13g2_IOPadOut16mA          2,452     1,607
-East    12      IOVDD               sg13g2_IOPadIOVdd            2,452     1,842
-East    13      IOVSS               sg13g2_IOPadIOVss            2,452     2,189
-South    1      VDD                 sg13g2_IOPadVdd                374       230
-South    2      VSS                 sg13g2_IOPadVss                481       230
-South    3      ``scan_en``         sg13g2_IOPadIn                 589       230
-South    4      ``test_mode``       sg13g2_IOPadIn                 696       230
-South    5      ``trst_n``          sg13g2_IOPadIn                 804       230
-South    6      ``tck``             sg13g2_IOPadIn                 911       230
-South    7      ``tms``             sg13g2_IOPadIn               1,019       230
-South    8      ``tdi``             sg13g2_IOPadIn               1,126       230
-South    9      ``tdo``             sg13g2_IOPadTriOut16mA       1,234       230
-South   10      ``clk``             sg13g2_IOPadIn               1,341       230
-South   11      ``rst_n``           sg13g2_IOPadIn               1,448       230
-South   12      ``ring_clk``        sg13g2_IOPadIn               1,556       230
-South   13      ``ring_din``        sg13g2_IOPadIn               1,663       230
-South   14      ``ring_load``       sg13g2_IOPadIn               1,771       230
-South   15      ``ring_dout``       sg13g2_IOPadOut16mA          1,878       230
-South   16      IOVDD               sg13g2_IOPadIOVdd            1,986       230
-South   17      IOVSS               sg13g2_IOPadIOVss            2,093       230
-South   18      VDD                 sg13g2_IOPadVdd              2,201       230
-South   19      VSS                 sg13g2_IOPadVss              2,308       230
+West     1      ``smp_data[0]``     sg13g2_IOPadIn                 230       373
+West     2      ``smp_data[1]``     sg13g2_IOPadIn                 230       479
+West     3      ``smp_data[2]``     sg13g2_IOPadIn                 230       585
+West     4      ``smp_data[3]``     sg13g2_IOPadIn                 230       690
+West     5      ``smp_data[4]``     sg13g2_IOPadIn                 230       796
+West     6      ``smp_data[5]``     sg13g2_IOPadIn                 230       902
+West     7      ``smp_data[6]``     sg13g2_IOPadIn                 230     1,008
+West     8      ``smp_data[7]``     sg13g2_IOPadIn                 230     1,114
+West     9      VDD                 sg13g2_IOPadVdd                230     1,219
+West    10      VSS                 sg13g2_IOPadVss                230     1,325
+West    11      ``smp_clk``         sg13g2_IOPadOut30mA            230     1,431
+West    12      ``smp_valid``       sg13g2_IOPadIn                 230     1,537
+West    13      ``smp_data[8]``     sg13g2_IOPadIn                 230     1,643
+West    14      ``smp_data[9]``     sg13g2_IOPadIn                 230     1,748
+West    15      ``smp_data[10]``    sg13g2_IOPadIn                 230     1,854
+West    16      ``smp_data[11]``    sg13g2_IOPadIn                 230     1,960
+West    17      ``smp_data[12]``    sg13g2_IOPadIn                 230     2,066
+West    18      ``smp_data[13]``    sg13g2_IOPadIn                 230     2,172
+West    19      ``smp_data[14]``    sg13g2_IOPadIn                 230     2,277
+West    20      ``smp_data[15]``    sg13g2_IOPadIn                 230     2,383
+North    1      VDD                 sg13g2_IOPadVdd                496     2,526
+North    2      VSS                 sg13g2_IOPadVss                849     2,526
+North    3      IOVDD               sg13g2_IOPadIOVdd            1,202     2,526
+North    4      IOVSS               sg13g2_IOPadIOVss            1,554     2,526
+North    5      IOVDD               sg13g2_IOPadIOVdd            1,907     2,526
+North    6      IOVSS               sg13g2_IOPadIOVss            2,260     2,526
+East     1      ``llr_data[0]``     sg13g2_IOPadOut16mA          2,526       384
+East     2      ``llr_data[1]``     sg13g2_IOPadOut16mA          2,526       511
+East     3      ``llr_data[2]``     sg13g2_IOPadOut16mA          2,526       638
+East     4      ``llr_data[3]``     sg13g2_IOPadOut16mA          2,526       765
+East     5      VDD                 sg13g2_IOPadVdd              2,526       892
+East     6      VSS                 sg13g2_IOPadVss              2,526     1,019
+East     7      ``llr_clk``         sg13g2_IOPadOut30mA          2,526     1,146
+East     8      ``llr_data[4]``     sg13g2_IOPadOut16mA          2,526     1,274
+East     9      ``llr_data[5]``     sg13g2_IOPadOut16mA          2,526     1,401
+East    10      ``llr_valid``       sg13g2_IOPadOut16mA          2,526     1,528
+East    11      ``llr_msb``         sg13g2_IOPadOut16mA          2,526     1,655
+East    12      IOVDD               sg13g2_IOPadIOVdd            2,526     1,898
+East    13      IOVSS               sg13g2_IOPadIOVss            2,526     2,257
+South    1      VDD                 sg13g2_IOPadVdd                376       230
+South    2      VSS                 sg13g2_IOPadVss                487       230
+South    3      ``scan_en``         sg13g2_IOPadIn                 598       230
+South    4      ``test_mode``       sg13g2_IOPadIn                 710       230
+South    5      ``trst_n``          sg13g2_IOPadIn                 821       230
+South    6      ``tck``             sg13g2_IOPadIn                 933       230
+South    7      ``tms``             sg13g2_IOPadIn               1,044       230
+South    8      ``tdi``             sg13g2_IOPadIn               1,155       230
+South    9      ``tdo``             sg13g2_IOPadTriOut16mA       1,267       230
+South   10      ``clk``             sg13g2_IOPadIn               1,378       230
+South   11      ``rst_n``           sg13g2_IOPadIn               1,489       230
+South   12      ``ring_clk``        sg13g2_IOPadIn               1,601       230
+South   13      ``ring_din``        sg13g2_IOPadIn               1,712       230
+South   14      ``ring_load``       sg13g2_IOPadIn               1,823       230
+South   15      ``ring_dout``       sg13g2_IOPadOut16mA          1,935       230
+South   16      IOVDD               sg13g2_IOPadIOVdd            2,046       230
+South   17      IOVSS               sg13g2_IOPadIOVss            2,158       230
+South   18      VDD                 sg13g2_IOPadVdd              2,269       230
+South   19      VSS                 sg13g2_IOPadVss              2,380       230
 ======  ======  ==================  ========================  ========  ========
 
 3.2 Supply pads per side
@@ -487,24 +486,24 @@ BYPASS checks, and the BIST run at 133 MHz with the result bit of each SRAM.
 
 The northeast corner of the core, half its width by a third of its height,
 is reserved for the digitizer and bandgap of the next revision. The core is
-placed at (355.20, 355.32) um in the die. Its planned side of 1,972 um snaps
-to the site grid as 1,971.36 um by 1,969.38 um, so the notch is 985.68 um by
-656.46 um, and its area of 647,059 um2 is a sixth of the core's 3,882,357
+placed at (355.20, 355.32) um in the die. Its planned side of 2,046 um snaps
+to the site grid as 2,045.76 um by 2,044.98 um, so the notch is 1,022.88 um
+by 681.66 um, and its area of 697,256 um2 is a sixth of the core's 4,183,538
 um2. The flow makes it as a placement blockage and a routing obstruction on
 Metal1 to Metal5, both over the same box. The figures below were measured on
-the final database of run route-5.
+the placed database of run place-6.
 
 ======================================  =========================
-Figure (route-5)                        Measured
+Figure (place-6)                        Measured
 ======================================  =========================
-Notch origin in the die (um)            (1,340.88, 1,668.24)
-Notch upper corner in the die (um)      (2,326.56, 2,324.70)
-Notch origin in the core (um)           (985.68, 1,312.92)
-Notch size (um)                         985.68 x 656.46
+Notch origin in the die (um)            (1,378.08, 1,718.64)
+Notch upper corner in the die (um)      (2,400.96, 2,400.30)
+Notch origin in the core (um)           (1,022.88, 1,363.32)
+Notch size (um)                         1,022.88 x 681.66
 ======================================  =========================
 
 The notch holds no cell and no signal or clock wire. In the final GDS of
-route-5 no shape of the active, poly or Metal1 to Metal5 layers is drawn
+route-5, at the first outline, no shape of the active, poly or Metal1 to Metal5 layers is drawn
 inside it. Only the TopMetal1 and TopMetal2 straps of the core grid cross it,
 and the next revision can reroute them over its own blocks within the
 IR-drop limit. The GDS fills the notch with dummy fill on every layer from
@@ -513,7 +512,7 @@ revision must remove that fill where it places its blocks.
 
 No signal pad faces the notch. The north edge carries supply pads only, and
 the east signal pads lie below the notch. The highest of them, ``llr_msb``,
-ends at y = 1,647 um, 21 um below the notch, and the east IO supply pair
+ends at y = 1,695 um, 23.6 um below the notch, and the east IO supply pair
 faces the notch itself.
 
 

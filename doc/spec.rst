@@ -1223,12 +1223,13 @@ rails run through the whole ring by abutment.
 
 A margin of 35 um between the pads and the core carries the core ring, which
 left a core of about 1,690 um square inside a 2.4 mm die in the first plan.
-The outline at RTL freeze (section 10.5) has a core of 1,972 um in a die of
-2,682 um; on the site grid the core is 1,971.36 um by 1,969.38 um. The core
-is L-shaped. Its northeast corner, half its width by a third of its height
-and so a sixth of its area, is reserved for the digitizer and bandgap of the
-next revision: 845 um by 563 um at the first plan's side of 1,690 um, and
-985.68 um by 656.46 um in the layout (integration notes, section 8). The notch holds no cell
+The outline of the second RTL freeze (section 10.5) has a core of 2,046 um
+in a die of 2,756 um. On the site grid the core is 2,045.76 um by 2,044.98
+um. The core is L-shaped. Its northeast corner, half its width by a third of
+its height and so a sixth of its area, is reserved for the digitizer and
+bandgap of the next revision: 845 um by 563 um at the first plan's side of
+1,690 um, and 1,022.88 um by 681.66 um in the layout (integration notes,
+section 8). The notch holds no cell
 and no signal or clock wire. Only the TopMetal1 and TopMetal2 straps cross it.
 
 10.3 Macros
@@ -1238,8 +1239,7 @@ The reference banks are 784.48 um by 118.78 um, with all pins on one long
 edge on Metal2, and they block Metal1 to Metal4. They are placed as four
 pairs. In each pair one bank is mirrored, so that both pin edges face a shared
 channel, and the two wrappers sit in that channel next to the pins. The
-channel is 70 um wide in pairs A, B and C and 80 um in pair D, so a pair is
-307.56 um or 317.56 um high. Banks keep 20 um from the core edge, so that pad
+channel is 80 um wide in every pair, so a pair is 317.56 um high. Banks keep 20 um from the core edge, so that pad
 nets can run along it. Each macro is moved by less than half a track so that
 its pin row lies on a Metal3 track, because a mirrored bank's pins otherwise
 fall between two tracks.
@@ -1282,6 +1282,18 @@ overflowing, the fallback is to rotate the pairs by 90 degrees.
 Every macro has a halo of 10 um on all four edges, so the wrappers use the
 middle of their channel.
 
+The read data leaves an SRAM 5.5 ns after its clock at the slow corner, so
+its capture registers sit at the pins. Each SRAM's capture registers and the
+enable gates in front of them are placed in front of their own ``A_DOUT``
+pins before global placement and kept, for every later stage, in a region
+of rows along the pin edge just beyond the halo. The falling-edge input
+registers, whose half-cycle paths end at the macro's setup, start in a
+second band of rows behind the first, each in front of its own pin, and are
+free after global placement. A region is as wide as the macro and deep
+enough for its cells at 70% density: three rows for a bank, so the two
+regions of a pair take 6 of the 15 rows of its channel. An ``A_DOUT`` net then stays under half of
+the macro's 64 fF limit and needs no buffer.
+
 10.4 Channels and exits
 -----------------------
 
@@ -1315,7 +1327,7 @@ the square core in um. The south pad nets (13) join the corridor.
      - Least width
      - At s = 1,710
    * - Pair channel
-     - 70 um (pair D 80 um)
+     - 80 um
      - 111 and the wrappers' own
      - 44.4 um
      - 70 um
@@ -1334,7 +1346,10 @@ The exits alone need a core side of at least 1,703 um. The channel also
 holds the two wrappers of a pair. With 60 um channels the global route of the
 placed design overflowed at every pair's open mouth (41 at pair D, 9 at C, 4
 at B and 2 at A), because the wrappers' own nets share the mouth with the
-buses, so the channels were widened to 70 um and pair D's to 80 um. A wrapper
+buses, so the channels were widened to 70 um and pair D's to 80 um. At the
+outline of the second freeze every channel is 80 um, because with both read
+register bands in a 70 um channel most input registers of pairs A and B
+found no room there. A wrapper
 takes about 16,000 um2 by estimate, mostly in its input and output
 registers. Parts of a channel that placement blockages
 keep empty count as keep-out, not as core. The exits are checked on the
@@ -1383,33 +1398,43 @@ cell area of run place-3 and the 69 um2 of the one flop and gate that the
 frozen RTL adds. The die is the core side plus 710 um, for the pads, the
 bond pads, the seal ring and the 35 um between the pad ring and the core.
 
-=============================  ===========  ===========  ===============
-Outline                        Estimate     Layout       At RTL freeze
-=============================  ===========  ===========  ===============
-Core side s (um)               1,710        1,950        1,972
-Core area (um2)                2,924,100    3,802,500    3,888,770
-Die side (um)                  2,420        2,660        2,682
-Die area (um2)                 5,856,400    7,075,600    7,193,100
-Utilization                    53%          54.9%        53%
-=============================  ===========  ===========  ===============
+=====================  ===========  ===========  ===========  ============
+Outline                Estimate     Layout       First        Second
+                                                 freeze       freeze
+=====================  ===========  ===========  ===========  ============
+Core side s (um)       1,710        1,950        1,972        2,046
+Core area (um2)        2,924,100    3,802,500    3,888,770    4,186,116
+Die side (um)          2,420        2,660        2,682        2,756
+Die area (um2)         5,856,400    7,075,600    7,193,100    7,595,536
+Utilization            53%          54.9%        53%          53%
+=====================  ===========  ===========  ===========  ============
 
 The final layout of release 1.2 holds 1,302,785 um2 of cells, the clock
 tree, repair and the ECO stages included, in a reachable core of 2,204,002
 um2 (``make measure``, run release-1.2): 59.1%. The reasoned RTL changes after the freeze
 (section 1) and the repair of the routed layout account for the growth over
-the 1,170,928 um2 of run place-3. By the formula above, 53% at that cell
-area needs a core side of about 2,046 um and a die of about 2,756 um (7.60
-mm2), larger than the locked die area of 7,193,200 um2, so the outline stays
-as frozen and the utilization target stays open.
+the 1,170,928 um2 of run place-3.
+
+The outline of the second freeze is derived from that final layout. Its
+cells, SRAMs, halos and keep-out fill the core of release 1.2 as follows:
+1,031,318 um2 for SRAMs, halos and keep-out together, and 1,302,785 um2 of
+cells. The clock tree of ``flow/cts.tcl`` recovers about 43,000 um2 of
+that (run cts-2, ``runs/outline_1.rst``), and the longer wires of a larger
+core are allowed 2% more, about 26,000 um2, so about 1,285,000 um2 of cells
+is expected. The formula above then gives 2,040 um. The flow sets 2,046 um,
+the side that the whole cell area of release 1.2 needs, which leaves the
+recovery as margin. The die of 2,756 um stays within the locked die area of
+7,680,000 um2. On the placed database of run place-6 the reachable core is
+2,455,153 um2, so 53% holds at most 1,301,231 um2 of cells.
 
 10.6 Power grid
 ---------------
 
 Signals use Metal1 to Metal5. The core grid uses Metal1 rails along the rows,
-horizontal Metal5 straps, vertical TopMetal1 straps and horizontal TopMetal2
-straps, with a TopMetal1 and TopMetal2 ring around the core fed by the core
-supply pads. The Metal5 straps cross the Metal4 supply pins of every SRAM.
-The grid is fed from five core VDD and five core VSS pads, one pair on the
+vertical TopMetal1 straps and horizontal TopMetal2 straps, with a TopMetal1
+and TopMetal2 ring around the core fed by the core supply pads. Metal5
+straps lie only over the SRAMs, where they cross the Metal4 supply pins of
+every macro. The grid is fed from five core VDD and five core VSS pads, one pair on the
 west, north and east edges and two on the south.
 
 The static IR-drop limit is 2% per rail at 1.25 times the power of full-rate
@@ -1453,7 +1478,7 @@ Period                                        7.50
 Setup uncertainty                             0.20
 Derate of 5% on the path                      0.36
 Clock to output and setup, with scan mux      0.75         open
-Clock skew                                    0.15         open
+Clock skew                                    0.15         0.12, cts-2
 Logic                                         6.04         open
 ============================================  ===========  ===========
 
@@ -1463,6 +1488,54 @@ rising edge. A write or address launched on the falling edge reaches the
 macro half a cycle (3.75 ns) before its clock, so the path into a
 falling-edge register from the rising-edge logic is a half-cycle path and
 holds no logic beyond a multiplexer.
+
+The skew term is the amount by which the launch register of a full-cycle
+path may be clocked after its capture register, counted from the tree's
+latencies at the slow corner without derate, because the 5% derate on the
+clock paths belongs to the derate term. The tree of ``flow/cts.tcl`` is
+built to two rules: every rising-edge register of ``clk`` is clocked within
+0.10 ns of the tree's mean latency, and on every register path of ``clk``
+the launch clock arrives at most 0.15 ns after the capture clock. The first
+rule alone would allow 0.20 ns between registers at opposite ends of the
+spread, which share no single-cycle path, so the second is checked on the
+paths. On release 1.2's placement the tree of run cts-2 clocked the
+rising-edge registers within 0.181 ns of each other (0.721 ns in release
+1.2), and the worst of the 1,484 register paths of ``clk`` within 1.5 ns of
+failing had 0.12 ns. The leaf buffers are ``sg13g2_buf_4``, each driving at
+most 8 registers within 60 um.
+
+Three groups of sinks are clocked apart from the register tree on purpose.
+They are listed below with their offset from the tree's mean at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Sinks
+     - Offset (ns)
+     - Reason
+   * - Falling-edge registers of ``clk``: the SRAM input registers and the
+       collars' command registers (815)
+     - +0.6 to +0.8
+     - The ``clk`` input pad passes a falling edge in 0.90 ns and a rising
+       edge in 0.25 ns at the slow corner into its 0.21 pF net, and its
+       Liberty gives no fall delay below 0.68 ns at any load. The tree
+       carries both edges alike and cannot take this out.
+   * - SRAM clock pins ``A_CLK`` and ``A_BIST_CLK``
+     - -0.20
+     - The read path is the longest setup path of the chip, while the
+       half-cycle input paths of the macros have more slack. An earlier
+       SRAM clock moves slack from the second to the first.
+   * - Falling-edge registers of ``tck`` (``tdo``, ``tdo_enable``)
+     - +0.68
+     - The same pad delay on the ``tck`` pad.
+
+The BIST engine's clock gate is hung ahead of the mean by the depth of its
+own tree, so that its 35 registers fall inside the register spread. The
+spread that ``make measure`` reports for ``clk`` takes every sink from its
+own active edge, so it includes the falling-edge offset and stays near 1.0
+ns by design.
 
 The measured slack below is that of the whole sign-off run of release 1.2
 on the final GDS, with propagated clocks and extracted wires, each corner

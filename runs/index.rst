@@ -181,6 +181,42 @@ session with both corners loaded, the row says so.
      - DRC and LVS pass; SIGNOFF OPEN, routing's tool row alone
      - 1,302,785 (59.1%)
      - ``release_1_2.rst``
+   * - cts-2
+     - clock tree with ``sg13g2_buf_4`` leaves and rebalanced sinks on release-1.2's placement, through global route (4 threads)
+     - +0.181 after the tree, -0.141 at global route
+     - -1.14 at global route
+     - +0.050 (flow, both corners)
+     - 0
+     - not run
+     - 1,253,631 at global route
+     - ``outline_1.rst``
+   * - place-4
+     - outline of the second freeze (core 2,046 um), read registers in four-row bands; global route stopped during repair
+     - +0.176 placed, +0.012 after the tree, -4.424 at global route before repair
+     - not read
+     - not read
+     - 0 before repair
+     - not run
+     - 1,184,812 placed (48.3%)
+     - ``outline_1.rst``
+   * - place-5
+     - 80 um channels, three-row read bands; tree, global route stopped
+     - +0.118 placed, -0.008 after the tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - 1,185,035 placed
+     - ``outline_1.rst``
+   * - place-6
+     - input registers start at their SRAM pins; tree, global route stopped during repair
+     - +0.168 placed, +0.120 after the tree, -7.017 at global route before repair
+     - not read
+     - not read
+     - 4,045 before repair
+     - not run
+     - 1,185,367 placed
+     - ``outline_1.rst``
 
 2. Other Records
 ================
@@ -211,4 +247,6 @@ stage buffers the SRAM outputs near their capacitance limit, and its whole
 sign-off (run release-1.1). ``release_1_2.rst`` records release 1.2, the
 first built by one ``make signoff`` from a clean checkout (run
 release-1.2), and the second whole sign-off of its database (run
-signoff-6).
+signoff-6). ``outline_1.rst`` records the area of release 1.2 by class, the
+recovery trials, the outline of the second freeze and the placements with
+the registers at the SRAM pins (runs cts-2 and place-4 to place-6).

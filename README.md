@@ -24,6 +24,11 @@ held its row, which sign-off then asks to remove; routing was open on the
 tool item of the ports on the bond pads. With the row removed (commit
 c737258), a second whole sign-off run on the same database, run
 signoff-6, gave SIGNOFF OPEN, 28 checks passed, with routing open on the tool item alone. Every figure below names its run.
+The flow on main has since moved to the outline of the second freeze (core
+2,046 um, die 2,756 um), with the SRAM registers placed at their pins, a
+new clock tree and incremental repair after routing (`runs/outline_1.rst`,
+runs cts-2 and place-4 to place-6); no build of it has been routed yet, so
+the layout figures below are still those of release 1.2.
 Function figures come from run function-3 (commit 971bc64) and, where the
 table says so, from release-1.2.
 
@@ -44,14 +49,16 @@ that crossed the core in one cycle in run signoff-4.
 | Hold, recovery and removal, every mode and corner | WNS 0 | met: worst hold +0.0520 ns at the fast corner in every mode (the TAP's bist_start to the BIST's bist_clear) | release-1.2 |
 | Slew, capacitance, fanout | within Liberty and the SDC | met: every slew, capacitance and fanout item passes in every mode and corner (release-1.1 had three drivers over); tdo timed into 9 pF | release-1.2 |
 | Clock pin slew | at most 150 ps | met at every clock pin (clocks 50 of 50) | release-1.2 |
-| Utilization of the reachable core | 53% | 59.1% (1,302,785 of 2,204,002 um2) | release-1.2 (`make measure`) |
+| Utilization of the reachable core | at most 53% | 59.1% (1,302,785 of 2,204,002 um2); at the new outline 48.3% after placement (1,185,367 of 2,455,153 um2), not yet routed | release-1.2 (`make measure`), place-6 |
 | Global-route overflow | none | 0 before and after repair | release-1.2 |
 | Antenna, DRC, LVS, power and drop | clean, 1.6% drop | antenna, DRC (kit decks with density; extra rules left out above 10,000 cells), LVS 28 of 28, grid, power 144.3 mW and static drop 0.888% (VDD) and 0.757% (VSS) pass; BIST drop estimate 1.213% (VDD) | release-1.2 |
 | Routing, grid, placement, macros | clean | all pass but the ports on the bond pads' TopMetal2, a tool item; the project's routing_layers check passes on the final database | release-1.2 |
 | Scan | 8 chains within one flop, lockup at every change of clock or edge, shift and capture through every chain | 6 x 1,240 and 2 x 1,239 flops with 25 lockups; flush and random pattern through all 8 chains with 0 bits wrong; captured after the BIST through the TAP, 0 of 9,932 bits wrong or unknown; the plain capture from reset leaves 126 unknown captured bits of 1,242 in chain 0 against at most 10% (a listed miss) | netlist-sim on release-1.2 |
 | BIST through the TAP | every SRAM passes, a stuck bit fails | all 10 pass in 25,960 core cycles, a stuck bit fails its SRAM alone, IDCODE 0x1C3D0001 and BYPASS read back, no unknown output after reset | netlist-sim on release-1.2 |
 | Hand-off views | read back by their receivers' tools | LEF, GDS, Liberty (sample bus checks included), netlist, SPEF and SDC read back (48 items); the worst slack per mode and corner within 0.0034 ns of sign-off's (shift and capture, limit 0.8 ns) and equal to it in func and bist (limit 0.15 ns); the bad views fail | handoff-check on release-1.2 |
-| Outline at RTL freeze | die area at most 7,193,200 um2 | core 1,972 um, die 2,682 um square (7,193,124 um2) | place-3, specification 10.5 |
+| Outline of the second freeze | die area at most 7,680,000 um2 | core 2,046 um, die 2,756 um square (7,595,536 um2) in the flow; release 1.2 has the first freeze's 2,682 um die | place-6, specification 10.5 |
+| SRAM read registers at the pins | no A_DOUT net over 32 fF, no buffer | farthest A_DOUT load 21 to 24 um from its pin after placement (256 um in release 1.2); after the tree 7.7 to 9.3 fF, no buffer, read slack +1.00 to +1.32 ns (flow estimate) | place-6, place-4 |
+| Clock skew | 0.15 ns (specification 11.1) | 0.12 ns on the register paths, rising-edge spread 0.181 ns (0.721 in release 1.2) | cts-2 (release 1.2's placement) |
 
 ## Releases
 
@@ -65,21 +72,25 @@ the three slew and capacitance misses of release 1.1. Its sign-off read
 SIGNOFF FAIL only for the pending row of electrical, whose items all
 passed; run signoff-6 is the whole sign-off of the same database with
 that row removed (commit c737258). Its record is `runs/release_1_2.rst`,
-and the commit that completes it with run signoff-6 is tagged `v1.2`.
+and commit d319637 completes it with run signoff-6.
 Verdict: SIGNOFF OPEN (not signed off, run signoff-6), with the open items listed below.
 
-Release 1.1 (`runs/release_1_1.rst`, tag `v1.1` on commit b35f1fe) ran its
+Release 1.1 (`runs/release_1_1.rst`, recorded in commit b35f1fe) ran its
 stages to the eco database under one `make` at commit 2e001c2 and the rest
 at commit 2876af2, its later parts side by side; its sign-off left three
 drivers over their slew or capacitance limit. Release 1.0
-(`runs/release_1_0.rst`, tag `v1.0` on commit 1d8002a) was the same build
+(`runs/release_1_0.rst`, recorded in commit 1d8002a) was the same build
 before the eco_size stage held the SRAM outputs to their capacitance
 limit; its sign-off left two SRAM output pins of bank 3 over 64 fF.
 
 ## Status
 
+Figures come from release 1.2 (commit e0f54e3) unless a run of the second
+freeze's outline is named; those runs were made at commit 88f866d and its
+parents.
+
 Closed: the specification, interface and integration notes (`doc/`), the
-design review (R1 to R27), the bit-accurate model and its LLR quality by
+design review (R1 to R33), the bit-accurate model and its LLR quality by
 slot and by occupancy, the RTL of the second freeze with the eleven-run
 bench that passes sign-off's function checks (run function-3), the four
 mode constraints with TDO timed into 9 pF, the flow from an empty folder
@@ -88,25 +99,42 @@ hold, slew, capacitance and clock slew met in every mode and corner (run
 release-1.2), one `make signoff` from a clean checkout (run release-1.2),
 the hand-off views and their read-back, the test procedure
 (`doc/test_procedure.rst`) that `make netlist-sim` follows, and the cell
-count per unit (`make unit-cells`).
+count per unit (`make unit-cells`). Since release 1.2 the flow has the
+outline of the second freeze (core 2,046 um), each SRAM's capture
+registers held in a band region at its pins, the clock tree built to the
+skew target of specification 11.1 with the clock buffers halved (run
+cts-2), repair after the detailed route that routes only the nets it
+changes and ends when its extraction finds nothing over a limit, stage
+timing read one corner per session as sign-off reads it
+(`flow/corner_timing.tcl`), the floorplan check on the final database, the
+area of each class of cell (`scripts/area_classes.tcl`), and `make
+measure` holding utilization to at most 53.0%, which it fails on release
+1.2's database (59.1%).
 
-Open, each in `signoff/pending` where sign-off judges it (run
-release-1.2): the utilization of 59.1% against 53%, which the locked
-outline can't give (53% needs a die of about 2,756 um, specification
-10.5); the ports on the bond pads, which sign-off counts as nets above
-Metal5 (a tool item, tried again with signoff 1.6d in run release-1.2,
-with the project's routing_layers check standing in, which passes on the
-final database). Outside sign-off: the plain scan capture check of `make
-netlist-sim` (capture from reset, without the BIST first) fails on chain 0
-for 126 unknown captured bits, a listed miss, while the capture after the
-BIST, as the tester runs it, leaves none unknown in all 8 chains; the
-global-route estimate lies up to 0.222 ns from the extraction on the 20
-worst paths timed alike, against a target of 0.15 ns (runs est-2, est-3),
-after three attempts. Weaknesses: the worst setup slack, +0.0151 ns, is
-thin, and each repair round of eco_size routes every signal wire again
-(about 40 minutes a round here), after which a few SRAM outputs again lie
-within 10% of their 64 fF limit (bank 5's `A_DOUT[5]` at 58.6 fF in the
-flow's extraction after the last round).
+Open, each in `signoff/pending` where sign-off judges it: the utilization
+of 59.1% in release 1.2 against 53%, which the new outline is to meet once
+a build of it is routed; the ports on the bond pads, which sign-off counts
+as nets above Metal5 (a tool item, tried again with signoff 1.6d in run
+release-1.2, with the project's routing_layers check standing in, which
+passes on the final database). At the new outline: with the input
+registers started at their SRAM pins (run place-6), the global route
+overflowed by 4,045 before repair and setup read -7.017 ns there, with the
+cause not yet found, while with the read registers alone (run place-4) the
+input registers' nets over the macros reached 0.54 pF (-4.424 ns); the
+tree of run cts-2 misses setup at global route by 0.141 ns on release
+1.2's placement, under the detailed route's entry limit of -0.1 ns; so
+release 1.3 is not built. Outside sign-off: the plain scan capture check
+of `make netlist-sim` (capture from reset, without the BIST first) fails
+on chain 0 for 126 unknown captured bits, a listed miss, while the capture
+after the BIST, as the tester runs it, leaves none unknown in all 8
+chains; the global-route estimate lies up to 0.222 ns from the extraction
+on the 20 worst paths timed alike, against a target of 0.15 ns (runs
+est-2, est-3), after three attempts. Weaknesses: release 1.2's worst
+setup slack, +0.0151 ns, is thin; a rerouted round of the repair after
+routing still costs about 30 minutes at 4 threads for pin access and two
+whole-chip router passes however few nets change; the review findings R29
+(rows through the notch) and R31 (IO supply pads away from the east
+drivers) are open.
 
 ## Layout of the repository
 
@@ -145,7 +173,9 @@ check and the entry check of the detailed route on its bad inputs.
 the whole sign-off and then the read-back of the hand-off views
 (`make handoff-check`), and beside the sign-off the netlist simulations of
 the test procedure (`make netlist-sim`), the layout measurements (`make
-measure`) and the cell count per unit (`make unit-cells`); it takes about
+measure`), the cell count per unit (`make unit-cells`), the floorplan check
+on the final database (`make check-floorplan-final`) and, after it, the
+SRAM read and write slack on sign-off's parasitics (`make sram-paths`); it takes about
 five and a half hours on a 15-core 2.0 GHz machine and runs outside CI. Each stage is redone only when the content of its inputs changes.
 `make place` builds the placed database alone, and `tb/run.sh` runs the
 bench quickly outside sign-off.
