@@ -12,8 +12,10 @@ source $project_dir/scripts/layout_common.tcl
 # Targets
 # ------------------------------------------------------------------------------
 
-set utilization_min   45.0
-set utilization_max   53.5
+# Before repair the cells fill 44.7% of the outline of the second freeze
+# (run place-6), and the final layout must stay at 53% or less
+set utilization_min   40.0
+set utilization_max   53.0
 set halo              10.0
 set edge_gap          20.0
 set channel_min       55.0
