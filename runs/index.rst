@@ -217,6 +217,15 @@ session with both corners loaded, the row says so.
      - not run
      - 1,185,367 placed
      - ``outline_1.rst``
+   * - cts-3
+     - tree of cts-2 on place-6's placement, global route; repair not ended
+     - +0.148 after the tree, -2.988 at global route before repair
+     - not read
+     - not read
+     - 0 before repair
+     - not run
+     - 1,238,950 after the tree
+     - ``outline_1.rst``
 
 2. Other Records
 ================
@@ -249,4 +258,4 @@ first built by one ``make signoff`` from a clean checkout (run
 release-1.2), and the second whole sign-off of its database (run
 signoff-6). ``outline_1.rst`` records the area of release 1.2 by class, the
 recovery trials, the outline of the second freeze and the placements with
-the registers at the SRAM pins (runs cts-2 and place-4 to place-6).
+the registers at the SRAM pins (runs cts-2, cts-3 and place-4 to place-6).

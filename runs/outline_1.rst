@@ -130,14 +130,18 @@ to 9.3 fF with no buffer, read slack +0.997 to +1.318 ns and write slack
 1,039 on Metal2, 993 on Metal3, 1,839 on Metal4 and 174 on Metal5, with at
 most 5 in one gcell, against none in place-4 and release 1.2. Its wires are
 6% longer than place-4's by the global route's demand (706,388 against 666,249 tracks).
-The cause is not yet found. The pinned input registers take the rows next
-to the read bands, so the read and write nets of 139 pins per bank cross in
-a strip 45 um deep. Place-6 is therefore not a release configuration.
+Run cts-3 built the tree of run cts-2 on the same placement of place-6 and
+routed it globally with no overflow before repair, at 628,007 tracks of
+demand against 706,388, and -2.988 ns of setup before repair (release 1.2:
+-1.669 ns). The overflow of place-6 therefore came with the tree of release
+1.2, whose buffers are all ``sg13g2_buf_16``, though the mechanism was not
+traced. The repair of run
+cts-3 had not ended when this record was written.
 
 5. Not Run
 ==========
 
 No build at the new outline has reached detailed routing, so there is no
 figure of the final layout: utilization, sign-off, the netlist simulations
-and the measurements are still those of release 1.2. The combination of the
-cts-2 tree with the place-6 placement was started and had not ended.
+and the measurements are still those of release 1.2. The global route's
+repair of run cts-3 had not ended.

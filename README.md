@@ -27,7 +27,7 @@ signoff-6, gave SIGNOFF OPEN, 28 checks passed, with routing open on the tool it
 The flow on main has since moved to the outline of the second freeze (core
 2,046 um, die 2,756 um), with the SRAM registers placed at their pins, a
 new clock tree and incremental repair after routing (`runs/outline_1.rst`,
-runs cts-2 and place-4 to place-6); no build of it has been routed yet, so
+runs cts-2, cts-3 and place-4 to place-6); no build of it has been routed yet, so
 the layout figures below are still those of release 1.2.
 Function figures come from run function-3 (commit 971bc64) and, where the
 table says so, from release-1.2.
@@ -117,13 +117,14 @@ a build of it is routed; the ports on the bond pads, which sign-off counts
 as nets above Metal5 (a tool item, tried again with signoff 1.6d in run
 release-1.2, with the project's routing_layers check standing in, which
 passes on the final database). At the new outline: with the input
-registers started at their SRAM pins (run place-6), the global route
-overflowed by 4,045 before repair and setup read -7.017 ns there, with the
-cause not yet found, while with the read registers alone (run place-4) the
-input registers' nets over the macros reached 0.54 pF (-4.424 ns); the
-tree of run cts-2 misses setup at global route by 0.141 ns on release
-1.2's placement, under the detailed route's entry limit of -0.1 ns; so
-release 1.3 is not built. Outside sign-off: the plain scan capture check
+registers started at their SRAM pins (run place-6) and release 1.2's clock
+tree, the global route overflowed by 4,045 before repair (-7.017 ns); with
+the new tree on the same placement (run cts-3) it had no overflow and
+-2.988 ns before repair, whose repair had not ended; with the read
+registers alone (run place-4) the input registers' nets over the macros
+reached 0.54 pF (-4.424 ns); the new tree misses setup at global route by
+0.141 ns on release 1.2's placement (run cts-2), under the detailed route's
+entry limit of -0.1 ns; so release 1.3 is not built. Outside sign-off: the plain scan capture check
 of `make netlist-sim` (capture from reset, without the BIST first) fails
 on chain 0 for 126 unknown captured bits, a listed miss, while the capture
 after the BIST, as the tester runs it, leaves none unknown in all 8
