@@ -19,4 +19,5 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_cells scan_lockup_*]
 set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "name == A_BIST_EN"]
 
 source $constraints_dir/functional.sdc
+source $constraints_dir/unrelated.sdc
 source $constraints_dir/common.sdc

@@ -16,4 +16,5 @@ set_case_analysis 0 [get_ports scan_en]
 set_max_delay 7.5 -ignore_clock_latency -from [get_cells scan_lockup_*]
 
 source $constraints_dir/functional.sdc
+source $constraints_dir/unrelated.sdc
 source $constraints_dir/common.sdc

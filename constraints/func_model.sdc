@@ -10,6 +10,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_max_delay 7.5 -ignore_clock_latency -from [get_cells scan_lockup_*]
 
 source $constraints_dir/functional.sdc
+source $constraints_dir/unrelated.sdc
 
 # No driving cell on the inputs. The model's input arcs must start at the
 # pins, because the receiver's timer adds the board's own driver and would

@@ -98,21 +98,9 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 # The core's status snapshot is held while the acknowledge toggle crosses
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# The ring and the core clocks are unrelated, so no hold relation exists
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# The core and the ring clocks are unrelated, so no hold relation exists
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-
 # The BIST start request leaves the TAP through a synchronizer
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 
 # The BIST status reaches the TAP through synchronizers and is static while
 # done is set
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-
-# The TAP and the core clocks are unrelated, so no hold relation exists
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-
-# The core and the TAP clocks are unrelated, so no hold relation exists
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

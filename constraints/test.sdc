@@ -66,20 +66,15 @@ set_false_path -hold -from [get_ports {rst_n trst_n}]
 
 # The functional receivers of the ring and TAP crossings: the first stages of
 # the request synchronizers and the configuration shadow, which the request
-# qualifies. Their D pins keep the functional bound. Scan paths between the
-# same domains go through lockup latches into the SCD pins and keep their
-# hold checks.
+# qualifies. Their D pins keep the functional bound on setup. Their hold is
+# checked as on every other path, because the tester pulses all three clocks
+# from one edge and the expected response assumes that the clk side takes
+# the value from before the pulse.
 set ring_receivers [get_pins {u_core.u_ring.u_request_sync.first_stage*/D u_core.u_ring.shadow*/D}]
 set tap_receivers  [get_pins {u_core.u_tap.u_request_sync.first_stage*/D}]
 
 # The ring's configuration bus is held while a synchronized toggle qualifies it
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_receivers
 
-# A synchronizer and a qualified register take their input at any phase
-set_false_path -hold -from [get_clocks ring_clk] -to $ring_receivers
-
 # The BIST start request leaves the TAP through a synchronizer
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks tck] -to $tap_receivers
-
-# A synchronizer takes its input at any phase
-set_false_path -hold -from [get_clocks tck] -to $tap_receivers

@@ -25,6 +25,14 @@ read_extracted routed
 report_slack
 report_corners [stage_db detail_route] routed
 
+# Clock pin slews at the typical corner, where sign-off judges them
+set slew_report $build_dir/reports/clock_slew_eco.rpt
+exec env DB=[stage_db detail_route] SPEF=$spef_dir/routed.spef REPORT=$slew_report \
+    openroad -no_init -exit -threads 1 $project_dir/flow/clock_slew.tcl >& $build_dir/logs/clock_slew_eco.log
+set handle [open $slew_report]
+foreach {net pin slew} [read $handle] { set typical_slew($pin) $slew }
+close $handle
+
 remove_fillers
 set masters [master_names]
 set before  [net_snapshot]
@@ -102,7 +110,10 @@ foreach inst [$block getInsts] {
 # Some leaf nets of the ring_clk tree take a detour of over a millimetre to
 # their few registers, which then see 212 ps edges at the typical corner
 # (run signoff-2, limit 150 ps). Every leaf net whose registers see more
-# than 0.15 ns at the slow corner gets a buffer at the centre of its sinks.
+# than 0.135 ns at the typical corner gets a buffer at the centre of its
+# sinks. Judged at the slow corner against 0.15 ns instead, 160 nets took a
+# buffer in run release-1.3b, and their legalisation and reroute made the
+# stage's longest work.
 # The tree builder also hangs single registers on nets inside the tree, next
 # to the leaf buffers they drive: bank 3's dout[31] saw 274 ps at the typical
 # corner on such a net (run signoff-5). On those nets only the registers and
@@ -129,14 +140,15 @@ proc sharpen_clock_net {net} {
             if {[string match sg13g2_buf_* $master]} { return 0 }
             if {[string match sg13g2_inv_* $master]} { return 0 }
         }
-        set pin  [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {[llength $pin]} { set slowest [expr {max($slowest, [get_property $pin slew_max])}] }
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {![info exists ::typical_slew($pin)]} { utl::error FLW 171 "no typical slew for $pin" }
+        set slowest [expr {max($slowest, $::typical_slew($pin))}]
         lassign [$iterm getAvgXY] found x y
         incr sum_x $x
         incr sum_y $y
         lappend sinks $iterm
     }
-    if {$slowest <= 0.15 || ![llength $sinks]} { return 0 }
+    if {$slowest <= 0.135 || ![llength $sinks]} { return 0 }
 
     # A buffer for the few registers of a trunk net loads the tree lightly
     set name   "[$net getName]_sharpen"
@@ -231,11 +243,33 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100
 
 # Then on wires estimated from the placement, where repair also inserts
 # buffers. The estimate misses the detours of routed wires, so the margin
-# grows.
+# grows. It also misreads paths by more than their slack: in run
+# release-1.3b it found 1,737 endpoints under the margin, with -1.688 ns at
+# the sample pairing, where the extraction left a few dozen, and the
+# buffers it placed took four hours to legalise and route. Only endpoints
+# under the margin on the extraction are repaired here.
+set endpoints [concat [all_registers -data_pins] [all_outputs]]
+set failing {}
+foreach pin $endpoints {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && [string is double $slack] && $slack < 0.15} { lappend failing [get_full_name $pin] }
+}
+set failing [lsort $failing]
+
 estimate_parasitics -placement
+set passing {}
+foreach pin $endpoints {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || ![string is double $slack] || $slack >= 0.3} continue
+    if {[lsearch -exact -sorted $failing [get_full_name $pin]] < 0} { lappend passing $pin }
+}
+utl::info FLW 172 "[llength $failing] endpoints under 0.15 ns on the extraction, [llength $passing] more under 0.3 ns on the estimate left out"
+if {[llength $passing]} { set_false_path -setup -to $passing }
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 remove_buffer_chains 0.3
+if {[llength $passing]} { reset_path -setup -to $passing }
 repair_timing -hold  -hold_margin  0.05 -setup_margin 0.0 -repair_tns 100
 
 # ------------------------------------------------------------------------------

@@ -57,11 +57,6 @@ if {$view eq "parasitics"} {
 # Libraries
 # ------------------------------------------------------------------------------
 
-set corner_libs(typ) [list \
-    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
-foreach sram $srams { lappend corner_libs(typ) [kit_view lib/${sram}_typ_1p20V_25C.lib] }
-
 # One corner a session. With several loaded, the fast corner's model takes
 # the slow corner's clock-to-output delays.
 set corner [expr {$view eq "timing" ? $::env(CORNER) : "slow"}]

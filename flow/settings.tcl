@@ -44,9 +44,13 @@ set corner_libs(slow) [list \
 set corner_libs(fast) [list \
     $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+set corner_libs(typ) [list \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 foreach sram $srams {
     lappend corner_libs(slow) [kit_view lib/${sram}_slow_1p08V_125C.lib]
     lappend corner_libs(fast) [kit_view lib/${sram}_fast_1p32V_m55C.lib]
+    lappend corner_libs(typ)  [kit_view lib/${sram}_typ_1p20V_25C.lib]
 }
 
 proc load_libraries {} {

@@ -26,12 +26,14 @@ module cpmd_sample_if #(
 
     localparam       HALF_PERIOD = (64 + LANES - 1) / LANES;
     localparam       PERIOD      = 2 * HALF_PERIOD;
+    localparam       HIGH_CYCLES = (HALF_PERIOD + 1) / 2;
 
-    // A sample is taken from the capture register late in its half period,
-    // well after the divided clock's falling edge and after any ring load of
-    // the same half period has been applied.
-    localparam [5:0] FIRST_TAKE  = HALF_PERIOD[5:0] - 6'd1;
-    localparam [5:0] SECOND_TAKE = PERIOD[5:0] - 6'd2;
+    // A sample is taken in the first clk cycle after the divided clock's
+    // falling edge captured it. A ring load reaches pair_align and the
+    // detector reset 3 and 4 cycles after its ring_clk edge, so a sample
+    // captured before that edge is always taken under the old value.
+    localparam [5:0] FIRST_TAKE  = HIGH_CYCLES[5:0];
+    localparam [5:0] SECOND_TAKE = HALF_PERIOD[5:0] + HIGH_CYCLES[5:0];
     localparam [5:0] PERIOD_LAST = PERIOD[5:0] - 6'd1;
 
     // ========================================================================
@@ -71,9 +73,8 @@ module cpmd_sample_if #(
         end
     end
 
-    // The timer rests at the second take in reset, where the capture register
-    // still holds its power-up value or the sample that the reset's own fall
-    // of div_clk caught. No take is made before the first period starts.
+    // No take is made before the first period after reset starts, so a
+    // capture register still holding its power-up value is never taken
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             period_seen <= 1'b0;

@@ -89,7 +89,9 @@ module cpmd_tap (
 
     wire        done_sync;
     wire        running_sync;
+    wire        taken_sync;
     reg         request;
+    reg         taken;
 
     cpmd_sync u_done_sync (
         .clk   (tck),
@@ -103,6 +105,13 @@ module cpmd_tap (
         .rst_n (trst_n),
         .d     (bist_running),
         .q     (running_sync)
+    );
+
+    cpmd_sync u_taken_sync (
+        .clk   (tck),
+        .rst_n (trst_n),
+        .d     (taken),
+        .q     (taken_sync)
     );
 
     // A start in flight reads as running. Done stays hidden until running has
@@ -169,13 +178,16 @@ module cpmd_tap (
         .q     (core_reset_sync)
     );
 
-    // Held until the engine reports running
-    always @(posedge tck or negedge request_rst_n) begin
+    // Made on the falling edge in Update-DR, as IEEE 1149.1 updates there,
+    // and held until the engine acknowledges the start. The acknowledge
+    // stays up while the request does, so a run that begins and ends while
+    // tck is stopped still clears it when tck runs again.
+    always @(negedge tck or negedge request_rst_n) begin
         if (!request_rst_n) begin
             request <= 1'b0;
         end else if (state == UPDATE_DR && instruction == BIST && dr_shift[0] && !running_view) begin
             request <= 1'b1;
-        end else if (running_sync) begin
+        end else if (taken_sync) begin
             request <= 1'b0;
         end
     end
@@ -198,8 +210,8 @@ module cpmd_tap (
     // Start pulse in the clk domain
     // ------------------------------------------------------------------------
 
-    // The request is a level that falls once running is seen, not a toggle,
-    // so a reset of one side alone never fakes a start on the other
+    // The request is a level that falls once the start is acknowledged, not
+    // a toggle, so a reset of one side alone never fakes a start on the other
     wire request_sync;
     reg  request_seen;
 
@@ -210,13 +222,17 @@ module cpmd_tap (
         .q     (request_sync)
     );
 
+    // The acknowledge rises one cycle after the engine raised bist_running
+    // and cleared bist_done, so the TAP never sees it before that status
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             request_seen <= 1'b0;
             bist_start   <= 1'b0;
+            taken        <= 1'b0;
         end else begin
             request_seen <= request_sync;
             bist_start   <= request_sync & ~request_seen;
+            taken        <= request_sync & (taken | bist_running);
         end
     end
 

@@ -158,8 +158,8 @@ reason = "IEEE 1149.1 TAP reset: asynchronous to the TAP's own flops, released w
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_ring.request", "u_core.u_ring.acknowledge", "u_core.u_tap.request", "u_core.u_bist.bist_done", "u_core.u_bist.bist_running"]
-reason = "toggle handshakes between the ring and the core, the BIST start level from the TAP, and the BIST status levels back to the TAP"
+from   = ["u_core.u_ring.request", "u_core.u_ring.acknowledge", "u_core.u_tap.request", "u_core.u_tap.taken", "u_core.u_bist.bist_done", "u_core.u_bist.bist_running"]
+reason = "toggle handshakes between the ring and the core, the BIST start level from the TAP and its acknowledge back, and the BIST status levels back to the TAP"
 
 [[crossing]]
 scheme = "qualified"
