@@ -79,7 +79,7 @@ $(STAMPS)/placed:       $(STAMPS)/repair flow/detail_place.tcl FORCE ; $(stamp)
 $(STAMPS)/cts:          $(STAMPS)/placed flow/cts.tcl FORCE ; $(stamp)
 $(STAMPS)/global_route: $(STAMPS)/cts flow/global_route.tcl FORCE ; $(stamp)
 $(STAMPS)/detail_route: $(STAMPS)/global_route flow/detail_route.tcl FORCE ; $(stamp)
-$(STAMPS)/eco:          $(STAMPS)/detail_route flow/eco.tcl flow/eco_common.tcl flow/corner_timing.tcl FORCE ; $(stamp)
+$(STAMPS)/eco:          $(STAMPS)/detail_route flow/eco.tcl flow/eco_common.tcl flow/corner_timing.tcl flow/clock_slew.tcl FORCE ; $(stamp)
 $(STAMPS)/eco_size:     $(STAMPS)/eco flow/eco_size.tcl flow/eco_common.tcl flow/corner_timing.tcl FORCE ; $(stamp)
 $(STAMPS)/final:        $(STAMPS)/eco_size flow/final.tcl flow/corner_timing.tcl FORCE ; $(stamp)
 
