@@ -54,7 +54,8 @@
       "+test=bist_reset",
       "+test=tails",
       "+test=sparse",
-      "+test=scale_edge"
+      "+test=scale_edge",
+      "+test=late_edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -339,6 +339,8 @@ The chip is brought up in the order below, in the field and on the tester.
    the ring ignores the first two ``ring_clk`` edges after the release and
    may ignore the third.
 
+Without ``ring_clk`` the ring takes no load, and the detector runs with the
+reset configuration.
 On the board ``test_mode`` and ``scan_en`` are tied low. ``test_mode`` high
 bypasses the reset synchronizers and the divided clock, and ``scan_en`` high
 turns the flops into scan chains. A board that never uses the TAP can hold
@@ -427,9 +429,10 @@ The sequence below starts detection after power-up.
 3. Shift in the same configuration with ``det_reset`` = 0 and pulse
    ``ring_load``. Detection starts in the first symbol period after the
    release, and the first LLRs leave 263 periods after the first samples.
-4. To read status, shift in the present configuration and pulse
-   ``ring_load`` twice, then shift out the ring. The status is that taken at
-   the first of the two loads.
+4. To read status, shift in the present configuration and hold
+   ``ring_load`` high for five ``ring_clk`` cycles, of which the middle three
+   are ignored and shift nothing, then shift out the ring. The status is
+   that taken at the first of the two loads.
 
 The forgetting factor and the index alignment change at the next window
 half, and a change of ``pair_align`` discards one sample. The LLR scale
@@ -466,7 +469,10 @@ boundary register. The sequence below runs the memory BIST in the field.
 7. Clear ``det_reset`` through the ring to resume detection.
 
 A run started during detection holds the detector in reset for the run and
-restarts it afterwards, and the symbols in flight are lost. ``rst_n`` aborts a
+restarts it afterwards, and the symbols in flight are lost, as are the
+pairing and the index phase of a transmission that goes on, so the host sets
+``det_reset`` before the run (step 1) or realigns with ``pair_align`` and
+``idx_align``. ``rst_n`` aborts a
 run and clears its results, and ``trst_n`` leaves a run going.
 
 

@@ -287,7 +287,9 @@ as listed below.
      - Ignored, with no shift and no load
 
 A load 4 or more ``ring_clk`` cycles after the previous accepted load is
-always accepted, and a load 1 to 3 cycles after it is always ignored. The
+always accepted, and a load 1 to 3 cycles after it is always ignored.
+``ring_clk`` may stop low between edges, and these rules count its cycles,
+not time. The
 core applies an accepted configuration within 6 ``clk`` cycles of the
 ``ring_clk`` edge that took it, and it takes the status snapshot in that same
 cycle, before the new configuration acts.
@@ -355,8 +357,10 @@ are configuration and bits 54:11 status.
      - Bit i set when SRAM i failed (0 to 7 reference banks, 8 sample store,
        9 reorder memory)
 
-When and where each configuration field acts is given in the specification,
-section 5. The three counts are cleared by ``rst_n``, by ``det_reset`` and by a
+``symbol_count`` and ``window_count`` step with the MSB launch of the period
+in which the forward pass takes the slot, and ``sat_count`` one core cycle
+after the launch of the clamped LLR. When and where each configuration field
+acts is given in the specification, section 5. The three counts are cleared by ``rst_n``, by ``det_reset`` and by a
 BIST run. The BIST fields are cleared only by ``rst_n`` and at the start of a
 BIST run.
 
@@ -428,16 +432,22 @@ Bits      Field               Meaning
 11:2      ``bist_fail[9:0]``  Bit 2+i set when SRAM i failed
 ========  ==================  =============================================
 
-Update-DR with bit 0 = 1 requests a run. The request is ignored while a run is
-in progress and while ``rst_n`` is low. Update-DR with bit 0 = 0 does
+Update-DR with bit 0 = 1 requests a run, on the falling edge of ``tck`` in
+that state. The request is ignored while a run is in progress and while
+``rst_n`` is low. Update-DR with bit 0 = 0 does
 nothing, and bits 11:1 of the update are not used. A start clears
 ``bist_done`` and ``bist_fail`` and sets ``bist_running``.
 
-The status reaches the TAP within 3 ``tck`` cycles. A Capture-DR that comes
-at least 3 ``tck`` cycles after the Update-DR of a start reads
-``bist_running`` = 1. The fail bits are valid when ``bist_done`` = 1 and stay
-static until the next start. A run takes about 26,000 ``clk`` cycles (195 us),
-which is about 1,950 ``tck`` cycles at 100 ns.
+The run starts and holds the detector within 6 ``clk`` cycles of
+the falling edge of ``tck`` in Update-DR, whether ``tck`` runs on or stops.
+The status reaches the TAP within 3 ``tck`` cycles. Every Capture-DR after
+the Update-DR of a start reads ``bist_running`` = 1 until the run ends, and
+a run that ends while ``tck`` is stopped reads as done within 3 ``tck``
+cycles of ``tck`` running again. The fail bits are valid when ``bist_done`` =
+1 and stay static until the next start. ``bist_done`` rises between 25,612
+and 25,614 ``clk`` cycles after the Update-DR edge of the start (about 192
+us), and the detector is released 1 cycle after ``bist_done``.
+A run is about 1,930 ``tck`` cycles at 100 ns.
 
 6.3 TAP reset
 -------------
@@ -523,7 +533,9 @@ The outcome wherever two requests meet on one resource is listed below.
      - The run starts. The detector is held in reset for the whole run, the
        occupancy flags and counts are cleared, and the LLR outputs are
        cleared at their next launch phase. After the run the detector
-       restarts with the configuration it had.
+       restarts with the configuration it had and pairs from the first valid
+       sample after the release with ph cleared, so the pairing and the
+       index phase of a stream that goes on are arbitrary.
    * - BIST start while ``det_reset`` is set
      - The run starts, and the detector stays in reset after it until
        ``det_reset`` is cleared.
@@ -540,8 +552,8 @@ The outcome wherever two requests meet on one resource is listed below.
    * - ``rst_n`` after a BIST start request that the engine has not taken
      - The request is cleared, and no run starts after the release.
    * - ``trst_n`` after a BIST start request that the engine has not taken
-     - Asserted within two core clock cycles of the Update-DR edge that
-       makes the request, it can clear the request, and then no run starts.
+     - Asserted within two core clock cycles of the falling edge of ``tck``
+       in Update-DR that makes the request, it can clear the request, and then no run starts.
        Asserted later, it leaves the run to start and continue. The tester
        keeps ``trst_n`` high for at least one ``tck`` period after that edge.
    * - ``det_reset`` or a BIST start with a lone sample held

@@ -200,12 +200,12 @@ The other fixed cycles of the core are listed below for reference.
      - 8, 24
      - 7, 20
      - 6, 17
-   * - Captured samples taken by the pairing, at the end of cycles H-1 and
-       P-2
-     - 21, 42
-     - 15, 30
-     - 12, 24
-     - 10, 20
+   * - Captured samples taken by the pairing, at the end of cycles ceil(H/2)
+       and H + ceil(H/2)
+     - 11, 33
+     - 8, 24
+     - 7, 20
+     - 6, 17
    * - Backward slot address latched for the reorder write, at the end of
        cycle H-1
      - 21

@@ -667,6 +667,9 @@ takes from period n + 1 on.
 Only a change of ``pair_align`` acts. When the applied value changes while a
 lone sample is held, that sample is discarded. When no sample is held, the
 next valid sample is discarded. Either way the pairing moves by one sample.
+Changes applied with no valid sample between them discard that one sample
+together. A change applied while the detector is in reset, or by the load
+that sets or releases ``det_reset``, discards no sample.
 
 5.2 Samples near a configuration change
 ---------------------------------------
@@ -1055,12 +1058,14 @@ nor the release of ``rst_n`` may start a run. A start request made while
 ``rst_n`` holds the ``clk`` domain is ignored and is not taken after the
 release.
 
-The symbol timer rests at cycle P-2 in reset, which is the pairing's second
-take. The sample capture register on the falling edge of ``div_clk`` has no
-reset, and in that first cycle it still holds its power-up value or the
-sample that it caught when ``rst_n`` forced ``div_clk`` low. The pairing
-therefore makes no take before the first period after the release, and the
-first sample that it pairs is that of forwarded cycle 0.
+The sample capture register on the falling edge of ``div_clk`` has no
+reset and holds its power-up value until the first falling edge after the
+release. The pairing takes each sample in the first core cycle after its
+capture edge (timer cycles ceil(H/2) and H + ceil(H/2)), makes no take
+before the first period after the release, and so pairs first the sample of
+forwarded cycle 0. A load reaches the pairing 3 core cycles and the detector
+reset 4 core cycles after its ``ring_clk`` edge, so a sample captured before
+that edge is always taken under the old value (section 5.2).
 
 
 9. Test

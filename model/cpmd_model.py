@@ -29,6 +29,10 @@ ACTION_RESET  = 2
 ACTION_BIST   = 4
 ACTION_BENCH  = 8
 
+# Load whose ring_clk edge comes in the first core cycle after the capture
+# edge of its line, so that the sample of that line still meets the old value
+LATE_LOAD     = 1 << 12
+
 CONFIG_RESET  = (4 << 4) | 14
 
 ALPHA_FLOOR   = -2048
@@ -384,10 +388,26 @@ def run_case(stimulus, control):
     drop_pending = False
     segment      = Segment(epoch_line, 0, history)
 
+    def pair_sample(line, cycle, running, segment):
+        nonlocal lone, drop_pending
+        word = stimulus[line]
+        if not running or not word >> 16:
+            return
+        sample = (signed8((word >> 8) & 0xFF), signed8(word & 0xFF))
+        if drop_pending:
+            drop_pending = False
+        elif lone is None:
+            lone = sample
+        else:
+            slot = cycle // 2 + 1 - segment.restart
+            segment.pairs[slot] = (lone, sample)
+            lone = None
+
     for line in range(line_count):
         cycle = line - epoch_line
         action = control[line] >> 28
         value = control[line] & 0x7FF
+        late = action == ACTION_LOAD and bool(control[line] & LATE_LOAD)
 
         # rst_n pulse
         if action == ACTION_RESET:
@@ -404,6 +424,10 @@ def run_case(stimulus, control):
             continue
 
         running = not field_det_reset(applied) and not bist_hold
+
+        # A late load leaves the sample of its own line to the old value
+        if late:
+            pair_sample(line, cycle, running, segment)
 
         # Ring load
         if action == ACTION_LOAD:
@@ -448,18 +472,8 @@ def run_case(stimulus, control):
             raise ValueError("line %d: unknown action %d" % (line, action))
 
         # Sample pairing
-        word = stimulus[line]
-        if not running or not word >> 16:
-            continue
-        sample = (signed8((word >> 8) & 0xFF), signed8(word & 0xFF))
-        if drop_pending:
-            drop_pending = False
-        elif lone is None:
-            lone = sample
-        else:
-            slot = cycle // 2 + 1 - segment.restart
-            segment.pairs[slot] = (lone, sample)
-            lone = None
+        if not late:
+            pair_sample(line, cycle, running, segment)
 
     if segment is not None:
         segments.append(segment)

@@ -21,6 +21,13 @@ localparam int     ACTION_BIST      = 4;
 localparam int     ACTION_TRST      = 8;
 localparam int     ACTION_STATUS    = 9;
 
+// Load whose ring_clk edge follows the capture edge of its line
+localparam int     LATE_LOAD_BIT    = 12;
+
+// BIST lines that stop tck low in Update-DR, or in Run-Test/Idle for the run
+localparam int     BIST_STOP_UPDATE = 1;
+localparam int     BIST_STOP_IDLE   = 2;
+
 // Configuration word
 localparam int     DET_RESET_BIT    = 10;
 localparam int     PAIR_ALIGN_BIT   = 9;
@@ -48,10 +55,17 @@ localparam real    RESET_ASSERT_NS  = 23.3;
 localparam real    RESET_LOW_NS     = 52.9;
 localparam real    TRST_ASSERT_NS   = 17.3;
 
-// Ring loads land inside the first two core cycles of their line, at one of
-// these fractions of a core cycle, so the synchronizers see several phases.
+// Ring loads land inside the first two core cycles of their line, and late
+// loads inside the core cycle after its capture edge, at one of these
+// fractions of a core cycle, so the synchronizers see several phases.
 localparam real    LOAD_PHASE [4]   = '{0.387, 0.707, 1.187, 1.481};
 localparam real    BIST_PHASE       = 0.547;
+
+// tck stopped in Update-DR (lines) and in Run-Test/Idle (core cycles), and
+// the core cycles from the Update-DR fall to a held detector
+localparam int     STOP_LINES       = 16;
+localparam int     STOP_CYCLES      = 28_000;
+localparam int     HOLD_CYCLES      = 8;
 
 // Scheduling margins, in lines
 localparam int     TAP_START_LINES  = 30;
@@ -189,6 +203,10 @@ int          status_reads     = 0;
 // TAP and BIST
 longint      tck_next_ps      = TCK_FIRST_PS;
 longint      tck_rise_ps      = 0;
+longint      stop_fall_ps     = -1;
+longint      stop_until_ps    = -1;
+int          hold_line        = -1;
+logic        hold_failed      = 1'b0;
 logic        tap_host_done    = 1'b0;
 logic [3:0]  tap_instruction  = IR_IDCODE;
 logic        bist_active      = 1'b0;
@@ -360,6 +378,7 @@ task automatic analyse_case();
         int          action;
         int          phase;
         logic [10:0] value;
+        logic        late;
 
         epoch_start[at]   = first;
         epoch_number[at]  = epoch;
@@ -367,6 +386,7 @@ task automatic analyse_case();
         phase             = at - first;
         action            = action_of(at);
         value             = value_of(at);
+        late              = action == ACTION_LOAD && control[at][LATE_LOAD_BIT];
 
         // forward pass takes the pair completed in the last period
         if (take_line == at) begin
@@ -380,6 +400,11 @@ task automatic analyse_case();
             windows = (windows + 1) & 8'hFF;
 
         sat = (sat + clamped[at] > 255) ? 255 : sat + clamped[at];
+
+        // a late load leaves the sample of its own line to the old value
+        if (late)
+            pair_sample(at, stim[at][16] && !config_word[DET_RESET_BIT] && !held_by_bist,
+                        lone, lone_line, drop_next, take_line, take_first);
 
         // configuration loads
         if (action == ACTION_LOAD) begin
@@ -426,19 +451,9 @@ task automatic analyse_case();
         end
 
         // samples
-        if (action != ACTION_RESET && stim[at][16] && !config_word[DET_RESET_BIT] && !held_by_bist) begin
-            if (drop_next)
-                drop_next = 1'b0;
-            else if (lone) begin
-                lone       = 1'b0;
-                take_line  = at + ((phase % 2 == 0) ? 2 : 1);
-                take_first = lone_line;
-            end
-            else begin
-                lone      = 1'b1;
-                lone_line = at;
-            end
-        end
+        if (!late)
+            pair_sample(at, action != ACTION_RESET && stim[at][16] && !config_word[DET_RESET_BIT] && !held_by_bist,
+                        lone, lone_line, drop_next, take_line, take_first);
 
         symbol_count[at]    = count;
         window_count[at]    = windows;
@@ -470,6 +485,24 @@ task automatic analyse_case();
         at = int'(expected[k][35:12]);
         if (at < line_count && (at - epoch_start[at]) % 2 != 0)
             fail($sformatf("expect.hex entry %0d: line %0d is not the first line of a period", k, at));
+    end
+endtask
+
+// Pairing of one line's sample, with the pair taken in the next period
+task automatic pair_sample(input int at, input logic accepted, inout logic lone, inout int lone_line,
+                           inout logic drop_next, inout int take_line, inout int take_first);
+    if (!accepted)
+        return;
+    if (drop_next)
+        drop_next = 1'b0;
+    else if (lone) begin
+        lone       = 1'b0;
+        take_line  = at + (((at - epoch_start[at]) % 2 == 0) ? 2 : 1);
+        take_first = lone_line;
+    end
+    else begin
+        lone      = 1'b1;
+        lone_line = at;
     end
 endtask
 
@@ -628,8 +661,10 @@ always @(posedge smp_clk) begin
     longint now;
     if (running && !finished) begin
         now = now_ps();
-        if (line >= 0)
+        if (line >= 0) begin
             check_line(line);
+            check_stopped_start(line);
+        end
         line = line + 1;
         last_line_ps = now;
         if (line >= line_count)
@@ -762,6 +797,32 @@ task automatic check_line(input int at);
     end
 endtask
 
+// A BIST start made while tck stops in Update-DR must hold the detector within
+// HOLD_CYCLES of the falling edge, so every launch phase after that sends
+// zeros with llr_msb low for as long as tck stays stopped.
+task automatic check_stopped_start(input int at);
+    longint launch_ps;
+
+    if (hold_line < 0 || at < hold_line || stop_fall_ps < 0)
+        return;
+    launch_ps = line_start_ps[at] + period_ps;
+    if (launch_ps >= stop_until_ps) begin
+        if (!hold_failed)
+            note("LLR outputs held at zero while tck stayed stopped in Update-DR");
+        hold_line = -1;
+    end
+    else if (at == hold_line) begin
+        if (launch_ps < stop_fall_ps && (at - epoch_start[at]) % 2 == 0 && !llr_msb)
+            fail($sformatf("line %0d: llr_msb low before the BIST start, so the detector was not running", at));
+    end
+    else if (launch_ps >= stop_fall_ps + HOLD_CYCLES * period_ps && !hold_failed
+             && (llr_msb || llr_valid || llr_data != 6'd0)) begin
+        fail($sformatf("line %0d: llr_msb=%0d llr_valid=%0d llr_data=%0d launched %0d core cycles after the Update-DR fall of a BIST start with tck stopped, expected the detector held",
+                       at, llr_msb, llr_valid, llr_field(llr_data), (launch_ps - stop_fall_ps) / period_ps));
+        hold_failed = 1'b1;
+    end
+endtask
+
 always @(posedge llr_clk)
     llr_rise_ps = now_ps();
 
@@ -794,6 +855,23 @@ task automatic ring_shift(input logic [10:0] value);
         ring_cycle((i < 11) ? value[i] : 1'b0, 1'b0);
 endtask
 
+function automatic logic late_load(input int at);
+    return action_of(at) == ACTION_LOAD && control[at][LATE_LOAD_BIT];
+endfunction
+
+// Core cycles from the start of a line to its capture edge, ceil(H/2)
+function automatic int capture_cycles();
+    int half;
+    half = int'(line_ps / period_ps);
+    return (half + 1) / 2;
+endfunction
+
+function automatic longint load_edge_ps(input int at, input int loads);
+    if (late_load(at))
+        return line_time(at) + longint'((real'(capture_cycles()) + LOAD_PHASE[loads % 2]) * real'(period_ps));
+    return line_time(at) + longint'(LOAD_PHASE[loads % 4] * real'(period_ps));
+endfunction
+
 function automatic int next_ring_action(input int from);
     for (int at = from; at < line_count; at++)
         if (action_of(at) == ACTION_LOAD || action_of(at) == ACTION_STATUS)
@@ -823,6 +901,8 @@ initial begin : ring_host
     logic        after_reset;
     logic        first_access;
     int          loads;
+    longint      edge_from;
+    longint      edge_to;
 
     wait (running);
     at    = 0;
@@ -850,14 +930,14 @@ initial begin : ring_host
             ring_cycle(1'b0, 1'b0);
             ring_shift(value);
             wait (line >= epoch_start[at] && line_ps > 0);
-            load_ps = line_time(at) + longint'(LOAD_PHASE[loads % 4] * real'(period_ps));
+            load_ps = load_edge_ps(at, loads);
             if (load_ps < ring_next_ps) begin
                 fail($sformatf("line %0d: ring load comes too soon after reset for 55 shifts", at));
                 break;
             end
         end
         else begin
-            load_ps = line_time(at) + longint'(LOAD_PHASE[loads % 4] * real'(period_ps));
+            load_ps = load_edge_ps(at, loads);
             while (load_ps - ring_next_ps >= (RING_BITS + 1) * RING_PERIOD_PS)
                 ring_cycle(1'b0, 1'b0);
             if (load_ps - ring_next_ps < RING_BITS * RING_PERIOD_PS) begin
@@ -890,10 +970,13 @@ initial begin : ring_host
         group_count++;
 
         ring_cycle(1'b0, 1'b1);
+        edge_from = late_load(at) ? capture_cycles() * period_ps : 0;
+        edge_to   = late_load(at) ? edge_from + period_ps : 2 * period_ps;
         if (first_access)
             note("ring load from the third ring_clk edge after rst_n");
-        else if (line != at || ring_rise_ps - line_start_ps[at] <= 0 || ring_rise_ps - line_start_ps[at] >= 2 * period_ps)
-            fail($sformatf("line %0d: ring load edge at %0.1f ns missed the first two core cycles of its line", at, ps_to_ns(ring_rise_ps)));
+        else if (line != at || ring_rise_ps - line_start_ps[at] <= edge_from || ring_rise_ps - line_start_ps[at] >= edge_to)
+            fail($sformatf("line %0d: ring load edge at %0.1f ns missed core cycles %0d to %0d of its line",
+                           at, ps_to_ns(ring_rise_ps), edge_from / period_ps, edge_to / period_ps - 1));
         if (group_held[group])
             repeat (first_access ? 5 : 4)
                 ring_cycle(1'b0, 1'b1);
@@ -1050,6 +1133,7 @@ localparam int STEP_LIMIT = 512;
 logic        step_tms      [STEP_LIMIT];
 logic        step_tdi      [STEP_LIMIT];
 tap_state_t  step_state    [STEP_LIMIT];
+longint      step_stop_ps  [STEP_LIMIT];
 int          step_count    = 0;
 logic        shifted_out   [STEP_LIMIT];
 int          shifted_count = 0;
@@ -1063,13 +1147,16 @@ localparam int TAP_DR          = 3;
 localparam int TAP_EMPTY_DR    = 4;
 localparam int TAP_TMS_RESET   = 5;
 localparam int TAP_EMPTY_IR    = 6;
+localparam int TAP_DR_STOPPED  = 7;
 
-int          request_kind  = TAP_IDLE;
-logic [31:0] request_data  = '0;
-int          request_bits  = 0;
-int          request_split = 0;
-logic        request_pause = 1'b0;
-logic        request_ready = 1'b0;
+int          request_kind   = TAP_IDLE;
+logic [31:0] request_data   = '0;
+int          request_bits   = 0;
+int          request_split  = 0;
+logic        request_pause  = 1'b0;
+tap_state_t  request_stop   = UPDATE_DR;
+longint      request_low_ps = 0;
+logic        request_ready  = 1'b0;
 
 function automatic void tap_clear();
     step_count = 0;
@@ -1077,9 +1164,10 @@ endfunction
 
 function automatic void tap_add(input logic tms_value, input logic tdi_value, input tap_state_t state);
     if (step_count < STEP_LIMIT) begin
-        step_tms[step_count]   = tms_value;
-        step_tdi[step_count]   = tdi_value;
-        step_state[step_count] = state;
+        step_tms[step_count]     = tms_value;
+        step_tdi[step_count]     = tdi_value;
+        step_state[step_count]   = state;
+        step_stop_ps[step_count] = 0;
         step_count++;
     end
 endfunction
@@ -1126,6 +1214,14 @@ function automatic void tap_add_dr(input int bits, input logic [31:0] data, inpu
     tap_add(1'b0, 1'b0, SELECT_DR_SCAN);
     tap_add(1'b0, 1'b0, CAPTURE_DR);
     tap_add_shift(bits, data, split, pause_end, 1'b0);
+endfunction
+
+// DR scan that stops tck low for low_ps after the falling edge in Update-DR,
+// or after the rising edge that leaves Update-DR for Run-Test/Idle
+function automatic void tap_add_dr_stopped(input int bits, input logic [31:0] data, input tap_state_t stop,
+                                           input longint low_ps);
+    tap_add_dr(bits, data);
+    step_stop_ps[step_count - ((stop == UPDATE_DR) ? 2 : 1)] = low_ps;
 endfunction
 
 // Capture-DR straight to Exit1-DR, used with IDCODE and BYPASS only, because
@@ -1184,6 +1280,11 @@ task automatic tap_run();
         out = tdo;
         @(posedge tck);
         #(PIN_DRIVE_NS);
+        if (step_stop_ps[i] > 0) begin
+            stop_fall_ps  = tck_rise_ps + TCK_PERIOD_PS / 2;
+            stop_until_ps = stop_fall_ps + step_stop_ps[i];
+            tck_next_ps   = stop_until_ps;
+        end
         if (step_state[i] == SHIFT_DR || step_state[i] == SHIFT_IR) begin
             shifted_out[shifted_count] = out;
             shifted_count++;
@@ -1206,6 +1307,7 @@ initial begin : tap_engine
             TAP_EMPTY_DR:    tap_add_empty_dr();
             TAP_TMS_RESET:   tap_add_tms_reset();
             TAP_EMPTY_IR:    tap_add_empty_ir();
+            TAP_DR_STOPPED:  tap_add_dr_stopped(request_bits, request_data, request_stop, request_low_ps);
             default:         tap_add_idle(1);
         endcase
         tap_run();
@@ -1222,6 +1324,12 @@ task automatic tap_do(input int kind, input logic [31:0] data = '0, input int bi
     request_pause = pause;
     request_ready = 1'b1;
     wait (!request_ready);
+endtask
+
+task automatic tap_do_stopped(input logic [31:0] data, input int bits, input tap_state_t stop, input longint low_ps);
+    request_stop   = stop;
+    request_low_ps = low_ps;
+    tap_do(TAP_DR_STOPPED, data, bits);
 endtask
 
 // ----------------------------------------------------------------------------
@@ -1251,12 +1359,17 @@ endtask
 // ----------------------------------------------------------------------------
 
 // BIST start with Update-DR entered early in its line, or in the middle of
-// the rst_n pulse of its line
+// the rst_n pulse of its line. A BIST line may stop tck low after the fall in
+// Update-DR, or after the next rise in Run-Test/Idle until the run is over,
+// which is then read after three tck cycles in Run-Test/Idle.
 task automatic tap_bist_start(input int at);
-    longint update_ps;
-    longint first_ps;
-    real    offset_ns;
-    int     releases;
+    longint      update_ps;
+    longint      entered_ps;
+    longint      first_ps;
+    real         offset_ns;
+    int          releases;
+    int          variant;
+    logic [11:0] status;
 
     // epoch of the request, also when an rst_n pulse follows it
     releases = reset_releases;
@@ -1278,13 +1391,33 @@ task automatic tap_bist_start(input int at);
     tck_next_ps = tck_next_ps + (first_ps - tck_next_ps) % TCK_PERIOD_PS;
     if (first_ps > tck_next_ps)
         tap_do(TAP_IDLE, '0, int'((first_ps - tck_next_ps) / TCK_PERIOD_PS));
-    tap_do(TAP_DR, 32'h0000_0001, BIST_BITS);
-    if (line_at(update_ps) != at || tck_rise_ps != update_ps + TCK_PERIOD_PS)
+
+    variant = (action_of(at) == ACTION_BIST) ? int'(value_of(at)) : 0;
+    case (variant)
+        BIST_STOP_UPDATE: begin
+            hold_line    = at;
+            hold_failed  = 1'b0;
+            stop_fall_ps = -1;
+            tap_do_stopped(32'h0000_0001, BIST_BITS, UPDATE_DR, STOP_LINES * line_ps);
+            entered_ps = stop_fall_ps - TCK_PERIOD_PS / 2;
+        end
+        BIST_STOP_IDLE: begin
+            tap_do_stopped(32'h0000_0001, BIST_BITS, RUN_TEST_IDLE, STOP_CYCLES * period_ps);
+            entered_ps = tck_rise_ps - TCK_PERIOD_PS;
+        end
+        default: begin
+            tap_do(TAP_DR, 32'h0000_0001, BIST_BITS);
+            entered_ps = tck_rise_ps - TCK_PERIOD_PS;
+        end
+    endcase
+    if (line_at(update_ps) != at || entered_ps != update_ps)
         fail($sformatf("line %0d: BIST start missed its line", at));
     if (shifted(0, BIST_BITS) & 32'h2)
         fail($sformatf("line %0d: BIST started while a run was going", at));
     if (bist_in_reset(at))
         note("BIST start requested while rst_n is low");
+    else if (variant == BIST_STOP_UPDATE)
+        note($sformatf("BIST started through the TAP, tck stopped in Update-DR for %0d lines", STOP_LINES));
     else
         note("BIST started through the TAP");
 
@@ -1297,6 +1430,22 @@ task automatic tap_bist_start(input int at);
         run_done_ps[bist_runs]  = -1;
         run_releases[bist_runs] = releases;
         bist_runs++;
+    end
+
+    // run over while tck was stopped
+    if (variant == BIST_STOP_IDLE) begin
+        tap_do(TAP_IDLE, '0, 3);
+        tap_do(TAP_DR, '0, BIST_BITS);
+        status      = shifted(0, BIST_BITS);
+        bist_active = 1'b0;
+        if (status != 12'h001)
+            fail($sformatf("line %0d: BIST status %03h after tck stopped for %0d core cycles in Run-Test/Idle, expected 001",
+                           line, status, STOP_CYCLES));
+        else begin
+            run_done_ps[bist_runs - 1] = now_ps();
+            bist_runs_done++;
+            note($sformatf("BIST done while tck was stopped for %0d core cycles, read 001 after it ran again", STOP_CYCLES));
+        end
     end
 endtask
 

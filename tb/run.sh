@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build/tb}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
-tests=${*:-"workload gaps flags resets config tap clamps bist_reset tails sparse scale_edge"}
+tests=${*:-"workload gaps flags resets config tap clamps bist_reset tails sparse scale_edge late_edges"}
 cases=${CASES:-tests/cases}
 
 # Build
