@@ -162,7 +162,27 @@ correlators' period start (sections 3.2, 6.2, 6.3 and 9.3), which answer the
 paths of run signoff-4 that crossed the core in one cycle. Both landed by
 commit ``b36476d``, and the RTL is frozen again at that commit. Every later
 change to it needs a reason from a report, a review or a failing test, and
-is listed with that reason in the project's history.
+is listed with that reason below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - ``cpmd_sample_if`` takes each sample in the first core cycle after
+       its capture edge, not 6 and 7 cycles later (section 8.3)
+     - A load whose ``ring_clk`` edge followed a capture edge released
+       ``det_reset`` or changed ``pair_align`` before that sample was taken,
+       against section 5.2, and the stream paired one sample off (bench run
+       late_edges fails without it)
+   * - ``cpmd_tap`` makes the BIST request on the falling edge of ``tck`` in
+       Update-DR and clears it on an acknowledge from the ``clk`` domain
+       that stays up while the request does
+     - IEEE 1149.1 updates on that edge and lets ``tck`` stop low in any
+       state. With ``tck`` stopped after Update-DR no run started, and a run
+       that began and ended while ``tck`` was stopped left the TAP reading
+       running for ever (bench run late_edges fails without it)
 
 
 2. Algorithm

@@ -30,7 +30,10 @@ set slew_report $build_dir/reports/clock_slew_eco.rpt
 exec env DB=[stage_db detail_route] SPEF=$spef_dir/routed.spef REPORT=$slew_report \
     openroad -no_init -exit -threads 1 $project_dir/flow/clock_slew.tcl >& $build_dir/logs/clock_slew_eco.log
 set handle [open $slew_report]
-foreach {net pin slew} [read $handle] { set typical_slew($pin) $slew }
+foreach line [split [read -nonewline $handle] "\n"] {
+    lassign [split $line " "] net pin slew
+    set typical_slew($pin) $slew
+}
 close $handle
 
 remove_fillers

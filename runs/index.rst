@@ -334,7 +334,9 @@ on the RTL (run function-1), ``lanes.rst`` the cell count against the lane
 count, and ``model_quality.rst`` the LLR quality of the bit-accurate model.
 ``function_2.rst`` records the function checks on the RTL of the second
 freeze (run function-2), ``function_3.rst`` the same checks with the bench
-run for the ``llr_scale`` boundary (run function-3), ``estimates_1.rst``
+run for the ``llr_scale`` boundary (run function-3), ``function_4.rst`` the
+same checks after the pairing and TAP repairs with the bench run
+``late_edges`` (run function-4), ``estimates_1.rst``
 the wire estimates against the extraction on the eco-3 database (run
 est-1), and ``estimates_2.rst`` the global route estimate of route-5 against
 the extraction of its detailed route, path by path (run est-2).
