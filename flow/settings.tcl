@@ -125,7 +125,23 @@ proc legalize {} {
     clear_notch
     if {[catch {detailed_placement -max_displacement {100 100}} message]} {
         utl::warn FLW 41 "legalisation within 100 um failed ($message), retrying within 500 um"
+        set block [ord::get_db_block]
+        set start [dict create]
+        foreach inst [$block getInsts] { dict set start $inst [$inst getLocation] }
         detailed_placement -max_displacement {500 500}
+        # The retry moved two clock leaf buffers and SRAM write registers far
+        # from their sinks and pins in run release-1.3c, so every cell moved
+        # more than 100 um is named
+        set limit [expr {100 * [$block getDbUnitsPerMicron]}]
+        set far {}
+        dict for {inst location} $start {
+            lassign $location x y
+            lassign [$inst getLocation] x_new y_new
+            if {abs($x_new - $x) + abs($y_new - $y) > $limit} { lappend far [$inst getName] }
+        }
+        if {[llength $far]} {
+            utl::warn FLW 174 "the retry moved [llength $far] cells more than 100 um: [join [lrange $far 0 19] {, }]"
+        }
     }
 }
 

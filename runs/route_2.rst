@@ -3,9 +3,9 @@
    route_2.rst  -  first clean route of the frozen RTL
    ============================================================================
 
-######################################
+#######################################
 Run route-2: First Clean Detailed Route
-######################################
+#######################################
 
 1. What Was Run
 ===============

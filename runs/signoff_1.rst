@@ -3,9 +3,9 @@
    signoff_1.rst  -  first whole sign-off run on the routed chip
    ============================================================================
 
-##################################
+###################################
 Run signoff-1: First Whole Sign-Off
-##################################
+###################################
 
 1. What Was Run
 ===============
