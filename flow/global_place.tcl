@@ -127,6 +127,58 @@ global_placement \
     -density 0.65 \
     -pad_left 1 -pad_right 1
 
+# Registers without a reset or set have their RESET_B or SET_B held by a tie
+# cell of their own, which repair_tie_fanout put beside each: 223 of them in
+# the channel of banks 0 and 1 after the tree of run release-1.3d, whose
+# legalisation found no site within 100 um for 23 cells in the pair channels
+# (79% full) and moved 194 cells more than 100 um, clock inverters of the
+# banks' write registers among them. Registers within one square of REACH um
+# share one tie, eight at most (the Liberty fanout limit).
+proc share_register_ties {reach} {
+    set block  [ord::get_db_block]
+    set limit  [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set groups [dict create]
+    foreach tie [$block getInsts] {
+        set master [[$tie getMaster] getName]
+        if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
+        foreach out [$tie getITerms] {
+            set net [$out getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set loads {}
+            foreach iterm [$net getITerms] { if {[$iterm getInst] ne $tie} { lappend loads $iterm } }
+            if {[llength $loads] != 1} continue
+            set load [lindex $loads 0]
+            if {[[$load getMTerm] getName] ni {RESET_B SET_B}} continue
+            lassign [[$load getInst] getLocation] x y
+            dict lappend groups "$master [expr {$x / $limit}] [expr {$y / $limit}]" [list $x $y $load $tie $net]
+        }
+    }
+    set merged 0
+    dict for {key entries} $groups {
+        set entries [lsort -integer -index 0 $entries]
+        for {set first 0} {$first < [llength $entries]} {incr first 8} {
+            set chunk [lrange $entries $first [expr {$first + 7}]]
+            lassign [lindex $chunk 0] - - - keep_tie keep_net
+            set x_sum 0
+            set y_sum 0
+            foreach entry $chunk {
+                lassign $entry x y load tie net
+                incr x_sum $x
+                incr y_sum $y
+                if {$tie eq $keep_tie} continue
+                $load disconnect
+                $load connect $keep_net
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                incr merged
+            }
+            $keep_tie setLocation [expr {$x_sum / [llength $chunk]}] [expr {$y_sum / [llength $chunk]}]
+        }
+    }
+    utl::info FLW 175 "$merged register tie cells removed, registers within $reach um share a tie"
+}
+share_register_ties 20
+
 # The placer diverged on regions this narrow (GPL-0304), so the read bands
 # become regions only for legalization and every later stage. The input
 # registers are set free where they start: as regions too, the four bands

@@ -350,7 +350,73 @@ slack then read -1.112 ns (+1.169 ns without the diodes). It is not in
 the flow; its detailed route and strict check had not ended when this
 record was written.
 
-8. Not Run
+8. The Fourth Make, Run release-1.3c
+====================================
+
+A clone of main at commit 1cbe02c, which carries the RTL repairs of the
+sample pairing and the TAP's BIST request (specification, section 1), the
+hold checks of the ``ring_clk`` and ``tck`` crossings in the flow's
+constraints and the eco stage's clock slew judged at the typical corner,
+ran ``make THREADS=8 signoff`` with an empty build folder from 20:46 UTC
+on 2026-12-24. It stopped at 22:10 in the detailed route stage's entry
+check, after 1 h 24 min:
+
+::
+
+    [INFO FLW-0137] global route overflow 6639 after the full route
+    [INFO FLW-0101] global_route: setup_slack_slow_ns -11.800, slew_misses 692, capacitance_misses 195
+    [ERROR FLW-0113] global route overflow 6639, detailed route not started
+
+8.1 What Happened
+-----------------
+
+=============================================  ====================
+Figure                                         Release-1.3c
+=============================================  ====================
+Setup after the tree, slow (ns)                +0.201
+Hold buffers of the tree stage                 63 on 48 endpoints
+Global route overflow before repair            0
+Setup at global route, before repair (ns)      -1.896
+Slew repair                                    156 buffers in 125 nets
+Cells not legalised within 100 um              15, then 10, then 39
+Setup after the setup repair (ns)              -0.510 (bank 0 collar ``fail``)
+Hold before the hold repair (ns)               -4.152 (bank 0 ``sram_din[10]``)
+Overflow after the incremental routes          6,862
+Overflow after the full route (31 min)         6,639
+Setup and hold after the full route (ns)       -11.800 and -4.367
+Write slack of banks 0 and 1 (ns)              -6.662 and -3.779
+=============================================  ====================
+
+Every legalisation of the global route stage failed within 100 um and
+took the 500 um retry. The cells that found no site were repair buffers,
+write registers (``sram_din``, ``low_word``) and collar registers of banks
+0, 1 and 5, and the clock leaf buffers ``clkbuf_leaf_1092_clk_core_regs``
+and ``clkbuf_leaf_9_clk_core_regs``; the retry moved cells up to 390 um.
+With a leaf buffer and write registers far from their sinks and pins, the
+hold of the next scan hop in bank 0 read -4.152 ns, the hold repair added
+84 buffers at 69 endpoints in the same rows, and the routes could no
+longer clear the channel.
+
+On the tree database the channel between banks 0 and 1 (y 496 to 574 um,
+x 375 to 1,160 um) holds 33,042 um2 of cells on 41,542 um2 of rows
+(79.5%), of which 251 are tie cells (1,757 um2), one for each ``A_BM``,
+``A_BIST_BM`` and ``A_DLY`` pin of the two SRAMs, which the placer puts in
+the rows next to the pins. Run antenna-2 (section 7) had met the same
+limit with 394 diodes in these rows. The RTL repairs change about ten
+registers, far from the banks; the tree and route of release-1.3b had
+taken the same 500 um retry and ended with no overflow.
+
+8.2 What Changes
+----------------
+
+- ``flow/floorplan.tcl``: SRAM pins tied to the same value share one tie
+  cell, eight pins at most in order along the edge (the Liberty fanout
+  limit). On the floorplan database of this run that removes 981 of 2,175
+  ties, about 220 of the 251 in the channel of banks 0 and 1.
+- ``flow/settings.tcl``: the 500 um retry names every cell it moves more
+  than 100 um (FLW-0174).
+
+9. Not Run
 ==========
 
 No final database of release 1.3 exists. Sign-off, the netlist
