@@ -316,6 +316,24 @@ session with both corners loaded, the row says so.
      - not run at this writing
      - not read
      - ``release_1_3.rst``
+   * - release-1.3c
+     - one ``make signoff`` from a clean checkout of 1cbe02c (RTL repairs, crossing hold in the flow); stopped at the detailed route's entry check
+     - +0.201 after the tree; -0.510 after the global route's setup repair; -11.800 after the full route
+     - -484.408 after the full route
+     - -4.367 after the full route
+     - 0 before repair; 6,862 after the incremental routes; 6,639 after the full route
+     - not run
+     - not read
+     - ``release_1_3.rst``
+   * - release-1.3d
+     - the same from aa835b9 (SRAM ties shared); stopped by hand in the global route after the tree's legalisation retry
+     - +0.073 after detailed placement; +0.071 after the tree
+     - not read
+     - not read
+     - not reached
+     - not run
+     - not read
+     - ``release_1_3.rst``
 
 2. Other Records
 ================
@@ -351,8 +369,8 @@ release-1.2), and the second whole sign-off of its database (run
 signoff-6). ``outline_1.rst`` records the area of release 1.2 by class, the
 recovery trials, the outline of the second freeze and the placements with
 the registers at the SRAM pins (runs cts-2, cts-3 and place-4 to place-6).
-``release_1_3.rst`` records the three makes of release 1.3 that stopped
-(runs release-1.3a, release-1.3 and release-1.3b), the antenna check of
+``release_1_3.rst`` records the makes of release 1.3 that stopped
+(runs release-1.3a, release-1.3, release-1.3b, release-1.3c and release-1.3d), the antenna check of
 the SRAM inputs (runs antenna-1 and antenna-2), the global route with Metal3 at 30%
 (run grt-1) and the clock tree skew on the routed layout (runs skew-1 to
 skew-3).

@@ -416,6 +416,38 @@ taken the same 500 um retry and ended with no overflow.
 - ``flow/settings.tcl``: the 500 um retry names every cell it moves more
   than 100 um (FLW-0174).
 
+8.3 The Fifth Make, Run release-1.3d
+------------------------------------
+
+The same command from a clean clone of commit aa835b9, with those two
+changes, ran from 22:19 UTC. Placement and tree then gave:
+
+=============================================  ====================
+Figure                                         Release-1.3d
+=============================================  ====================
+SRAM ties removed by sharing                   981
+Setup after detailed placement, slow (ns)      +0.073
+Cells not legalised within 100 um (tree)       23
+Cells the retry moved more than 100 um         194
+Setup after the tree, slow (ns)                +0.071
+=============================================  ====================
+
+The 23 cells were write, address and collar registers of banks 0, 1, 3,
+4 and 5, four clock buffers and two fanout buffers. Among the 194 cells
+that the retry moved more than 100 um were clock inverters of the banks'
+falling-edge write registers (``_221466__12466`` on
+``clknet_leaf_1441_clk_core_regs``, for one). On the tree database the
+four pair channels were 79.1%, 77.0%, 79.1% and 75.7% full, and the
+channel of banks 0 and 1 still held 223 tie cells: one on the
+``RESET_B`` pin of each register without a reset. The make was stopped by
+hand at 22:48 in the global route's pin access, since the route's repair
+cells would meet the same full rows as in run release-1.3c.
+
+Commit dded062 lets registers without a reset within 20 um of each other
+share one tie, eight at most: on release-1.3d's global placement that
+removes 528 of the 1,194 ties left after the SRAM sharing, with no tie
+over a fanout of 8.
+
 9. Not Run
 ==========
 
