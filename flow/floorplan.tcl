@@ -199,52 +199,12 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
 # Netlist clean-up
 # ------------------------------------------------------------------------------
 
+# Each SRAM pin tied in the RTL keeps a tie cell of its own beside it: ties
+# shared by eight pins ran 50 um along the pin edge, across the pins of four
+# bits, and the first global route no longer cleared its overflow in 29
+# rounds (run release-1.3e). Registers share their ties after placement.
 repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
-
-# repair_tie_fanout gives each SRAM pin tied in the RTL (A_BM, A_BIST_BM,
-# A_DLY) a tie cell of its own, which the placer then puts in the rows next
-# to the pins: 251 ties (1,757 um2, 4% of the rows) in the channel of banks
-# 0 and 1, where the global route's repair cells then found no site within
-# 100 um and the wider retry moved two clock leaf buffers and write
-# registers of banks 0 and 1 up to 390 um away (run release-1.3c). Pins of one
-# SRAM tied to the same value share one tie cell, eight pins at most in
-# order along the edge, as the Liberty fanout limit of 8 allows.
-proc share_macro_ties {} {
-    set block [ord::get_db_block]
-    set merged 0
-    foreach macro [$block getInsts] {
-        if {![[$macro getMaster] isBlock] || [$macro isPad]} continue
-        set tied [dict create sg13g2_tiehi {} sg13g2_tielo {}]
-        foreach iterm [$macro getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 2} continue
-            foreach other [$net getITerms] {
-                set master [[[$other getInst] getMaster] getName]
-                if {[dict exists $tied $master]} {
-                    lassign [$iterm getAvgXY] - x
-                    dict lappend tied $master [list $x $iterm [$other getInst] $net]
-                }
-            }
-        }
-        dict for {master entries} $tied {
-            set entries [lsort -integer -index 0 $entries]
-            for {set first 0} {$first < [llength $entries]} {incr first 8} {
-                set keep [lindex $entries $first 3]
-                foreach entry [lrange $entries [expr {$first + 1}] [expr {$first + 7}]] {
-                    lassign $entry - iterm tie net
-                    $iterm disconnect
-                    $iterm connect $keep
-                    odb::dbInst_destroy $tie
-                    odb::dbNet_destroy $net
-                    incr merged
-                }
-            }
-        }
-    }
-    utl::info FLW 173 "$merged SRAM tie cells removed, their pins share a tie of the same value"
-}
-share_macro_ties
 
 connect_supplies
 save_stage floorplan

@@ -13,40 +13,44 @@ as one flat level, `cpmd_chip`, with ten SRAMs and a ring of 58 pads.
 
 The picture shows the final database of release 1.2 (run release-1.2,
 `runs/release_1_2.rst`), built by one `make THREADS=11 signoff` in a clean
-checkout of commit e0f54e3 with its build folder empty: every stage from
-synthesis to the sealed, filled GDS, the hand-off views, the whole
-sign-off with `--record`, the netlist simulations, the measurements and
-the read-back on that database. The design is **not signed off**: only
-the sign-off command's verdict SIGNOFF PASS counts. The release run's
-sign-off gave SIGNOFF FAIL, 27 checks passed: every slew and capacitance
-item passed, and electrical failed only because the pending list still
-held its row, which sign-off then asks to remove; routing was open on the
-tool item of the ports on the bond pads. With the row removed (commit
-c737258), a second whole sign-off run on the same database, run
-signoff-6, gave SIGNOFF OPEN, 28 checks passed, with routing open on the tool item alone. Every figure below names its run.
-The flow on main has since moved to the outline of the second freeze (core
-2,046 um, die 2,756 um), with the SRAM registers placed at their pins, a
-new clock tree and incremental repair after routing (`runs/outline_1.rst`).
-Release 1.3 at that outline is not built: its one `make signoff` from a
-clean checkout of commit 4d12210 (run release-1.3, `runs/release_1_3.rst`)
-routed the chip with no overflow and no routing violation, and stopped in
-the eco stage with 6 routing violations left; the third, from commit
-1973a81 (run release-1.3b), stopped there too, on one short left after
-the retry, so the layout figures below
-are still those of release 1.2 unless a release-1.3 figure is named.
-Function figures come from run function-3 (commit 971bc64) and, where the
-table says so, from release-1.2.
+checkout of commit e0f54e3 with its build folder empty. It is the latest
+complete layout, and it predates the RTL repairs and the outline described
+below. The design is **not signed off**: only the sign-off command's
+verdict SIGNOFF PASS counts, and the last whole sign-off, run signoff-6 on
+release 1.2's database (commit c737258), gave SIGNOFF OPEN, 28 checks
+passed, with routing open on a tool item alone.
 
-**RTL freeze**: the RTL is frozen again at commit b36476d, after two
-reasoned changes listed in `doc/spec.rst`, section 1: the symbol LLRs of
-section 2.9, which answer review case R17, and registers on the paths
-that crossed the core in one cycle in run signoff-4.
+**RTL.** The RTL was frozen again at commit b36476d. Two repairs have
+changed it since, at commit 6de2378, each listed with its reason in
+`doc/spec.rst`, section 1: the sample pairing takes each sample in the
+first core cycle after its capture edge, so that a load just behind a
+capture no longer acts on that sample (specification 5.2, interface 8),
+and the TAP makes the BIST request on the falling edge of `tck` in
+Update-DR and clears it on an acknowledge from the core that outlasts the
+run, so that a start with `tck` stopped runs and a run that ends while
+`tck` is stopped reads done. The bench run `late_edges` fails on the RTL
+before them (20 errors) and passes after (run function-4).
+
+**Layout at this commit.** Release 1.3 is the first build with the outline
+of the second freeze (core 2,046 um, die 2,756 um) and the first with the
+RTL repairs and the hold of the `ring_clk` and `tck` crossings repaired in
+the flow. No make of it has reached a final database: runs release-1.3a,
+release-1.3 and release-1.3b (commits 7ce2ab0, 4d12210, 1973a81, RTL
+before the repairs) stopped in the global route or the eco stage, and runs
+release-1.3c and release-1.3d (commits 1cbe02c and aa835b9, with the
+repairs) stopped in or before the global route, where the pair channels,
+79% full after the tree, left repair cells without a site (record
+`runs/release_1_3.rst`, section 8). So the layout of the repaired RTL is
+not built, not signed off and not simulated at gate level, and every
+layout figure below is release 1.2's, of the RTL before the repairs,
+unless a run of release 1.3 is named. Function figures come from run
+function-4 (RTL of commit 6de2378, bench of e787504).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 32 cycles per symbol | 32 | release-1.2 (bench workload) |
 | Latency, sample to LLR | at most 400 symbol periods | 263 for a regular pair, 284 at most over all runs | release-1.2, function-2 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 runs pass, 98.43% lines, 97.48% branches, 27 of 30 and 19 of 20 | function-3, release-1.2 |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass, 98.43% lines, 97.48% branches, 27 of 30 and 19 of 20 | function-4 |
 | LLR quality at the window end | slots 126 and 127 within a factor of two of the interior | 1.04 and 1.11 times the interior's bit error rate at 14 dB (216 times for slot 127 before) | model quality (`runs/model_quality.rst`) |
 | Standard cells (LANES = 4) | about 32,000 (estimate) | 120,204 after synthesis, of which 61,771 ABC buffers that the floorplan stage removes, leaving 58,433 (per unit in `doc/spec.rst`, section 1) | release-1.2 (`make unit-cells`) |
 | Gate-level bench from random starts | every run passes | 22 of 22 items pass on both netlists | release-1.2 |
