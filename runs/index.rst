@@ -369,7 +369,9 @@ release-1.2), and the second whole sign-off of its database (run
 signoff-6). ``outline_1.rst`` records the area of release 1.2 by class, the
 recovery trials, the outline of the second freeze and the placements with
 the registers at the SRAM pins (runs cts-2, cts-3 and place-4 to place-6).
-``release_1_3.rst`` records the makes of release 1.3 that stopped
+``capture_hold_1.rst`` records the capture-mode hold of the ring and TAP
+receivers on a tree database and its repair in the flow's view (run
+capture-hold-1). ``release_1_3.rst`` records the makes of release 1.3 that stopped
 (runs release-1.3a, release-1.3, release-1.3b, release-1.3c and release-1.3d), the antenna check of
 the SRAM inputs (runs antenna-1 and antenna-2), the global route with Metal3 at 30%
 (run grt-1) and the clock tree skew on the routed layout (runs skew-1 to

@@ -448,6 +448,42 @@ share one tie, eight at most: on release-1.3d's global placement that
 removes 528 of the 1,194 ties left after the SRAM sharing, with no tie
 over a fanout of 8.
 
+8.4 The Sixth Make, Run release-1.3e
+------------------------------------
+
+The same command from a clean clone of commit dded062 ran from 22:48 UTC.
+Global placement removed 533 register ties, and the tree stage gave:
+
+=============================================  ====================
+Figure                                         Release-1.3e
+=============================================  ====================
+Cells not legalised within 100 um (tree)       11
+Cells the retry moved more than 100 um         97
+Setup after the tree, slow (ns)                +0.064
+First global route                             overflow left after 29 rounds
+=============================================  ====================
+
+Release-1.3c's first route had cleared its overflow in 7 rounds. Here the
+router ran 29 rounds, took the non-default rule off a trunk net
+(``clknet_3_7_0_clk_core_regs``) and began another 30; the make was
+stopped by hand at 23:36. The shared SRAM ties are the likely cause: on
+the tree database one tie net held ``A_BM`` and ``A_BIST_BM`` of bits 0 to
+3 of bank 0 and ran 50 um along the pin edge, across every other pin of
+those bits (the pins of a bit lie within 8 um, 11.24 um apart by bit),
+where each tie had sat beside its own pin. Commit c6f634f gives each SRAM
+pin its own tie again and keeps the register sharing. Of the tree's 814
+clock inverter clones (``repair_clock_inverters``), 161 stood more than 50
+um from their register, the worst 342 um; that figure was not read on
+earlier runs.
+
+8.5 Runs release-1.3f and release-1.3g
+--------------------------------------
+
+Two clean clones of commit c6f634f ran ``make signoff`` side by side from
+23:37 UTC: release-1.3f with ``THREADS=8`` and release-1.3g with
+``THREADS=6``, so that a stop of one by the legalisation's chances leaves
+the other.
+
 9. Not Run
 ==========
 

@@ -95,81 +95,102 @@ limit; its sign-off left two SRAM output pins of bank 3 over 64 fF.
 ## Status
 
 Figures come from release 1.2 (commit e0f54e3) unless a run of the second
-freeze's outline is named; run release-1.3b was made at commit 1973a81,
-runs release-1.3 and grt-1 at commit 4d12210, run release-1.3a at 7ce2ab0, and the earlier runs of that outline
+freeze's outline is named: runs release-1.3f and release-1.3g were made at
+commit c6f634f, release-1.3e at dded062, release-1.3d at aa835b9,
+release-1.3c at 1cbe02c, release-1.3b at 1973a81, release-1.3 and grt-1
+at 4d12210, release-1.3a at 7ce2ab0, and the earlier runs of that outline
 at 88f866d and its parents.
 
 Closed: the specification, interface and integration notes (`doc/`), the
 design review (R1 to R33), the bit-accurate model and its LLR quality by
-slot and by occupancy, the RTL of the second freeze with the eleven-run
-bench that passes sign-off's function checks (run function-3), the four
-mode constraints with TDO timed into 9 pF, the flow from an empty folder
-to a routed, filled and sealed GDS with no global-route overflow, setup,
-hold, slew, capacitance and clock slew met in every mode and corner (run
-release-1.2), one `make signoff` from a clean checkout (run release-1.2),
-the hand-off views and their read-back, the test procedure
-(`doc/test_procedure.rst`) that `make netlist-sim` follows, and the cell
-count per unit (`make unit-cells`). Since release 1.2 the flow has the
-outline of the second freeze (core 2,046 um), each SRAM's capture
+slot and by occupancy, the RTL with the two repairs of commit 6de2378 and
+the twelve-run bench that passes sign-off's function checks (run
+function-4), the four mode constraints with TDO timed into 9 pF and
+without a hold waiver on the `ring_clk` and `tck` receivers in the scan
+modes, the flow from an empty folder to a routed, filled and sealed GDS
+(release 1.2), setup, hold, slew, capacitance and clock slew met in every
+mode and corner on release 1.2, the hand-off views and their read-back,
+the test procedure (`doc/test_procedure.rst`) that `make netlist-sim`
+follows, and the cell count per unit (`make unit-cells`). Since release
+1.2 the flow has the outline of the second freeze, each SRAM's capture
 registers held in a band region at its pins, the clock tree built to the
-skew target of specification 11.1 with the clock buffers halved (run
-cts-2), repair after the detailed route that routes only the nets it
-changes and ends when its extraction finds nothing over a limit, stage
-timing read one corner per session as sign-off reads it
-(`flow/corner_timing.tcl`), the floorplan check on the final database, the
-area of each class of cell (`scripts/area_classes.tcl`), `make
-measure` holding utilization to at most 53.0%, which it fails on release
-1.2's database (59.1%), and `make clock-skew`, which holds the clk tree to
-the skew target on sign-off's parasitics and fails on a bad copy.
+skew target of specification 11.1, repair after the detailed route that
+routes only the nets it changes, the hold of the clk, `ring_clk` and `tck`
+crossings repaired at the scan modes' common edge (`constraints/flow.sdc`
+leaves out `constraints/unrelated.sdc`), clock pin slew judged at the
+typical corner in the eco stage, registers without a reset sharing tie
+cells, stage timing read one corner per session as sign-off reads it,
+`make measure` holding utilization to at most 53.0% (it fails on release
+1.2's 59.1%), and `make clock-skew`, which holds the clk tree to the skew
+target on sign-off's parasitics and fails on a bad copy.
 
-Open, each in `signoff/pending` where sign-off judges it: the utilization
-of 59.1% in release 1.2 against 53%, which the new outline is to meet once
-a build of it reaches its final layout (50.8% after the detailed route of
-run release-1.3); the ports on the bond pads, which sign-off counts
-as nets above Metal5 (a tool item, tried again with signoff 1.6d in run
-release-1.2, with the project's routing_layers check standing in, which
-passes on the final database). At the new outline release 1.3 is not built. Its first
-make (run release-1.3a) stopped in the global route with GRT-0232, pair C's
-channel one track over on 11 to 14 gcells after repair; with Metal3 keeping
-30% in reserve (commit 4d12210, run grt-1) the route had no overflow and
-+0.108 ns of setup. The second make (run release-1.3) stopped in the eco
-stage with 6 shorts and spacing violations at pair A's west mouth after
-three antenna rounds; the stage now routes the nets named in the router's
-report again before it stops. The third make (run release-1.3b, commit
-1973a81) ran that retry and stopped in the eco stage after 4 h 31 min of
-it, on one Metal2 short between two pins of one gate that came back each
-time its two nets were routed alone; the retry now also takes every net
-with a pin within 3 um and then 10 um of a marker and saves the database
-when it stops, which has not yet run in a route. The eco stage's router
-passes took 10 to 64 minutes each, so the repair after routing is not yet
-the one of minutes that the flow aims at. The clk tree
-misses the skew target of specification 11.1 on the routed layout (0.425
-ns from the mean, 0.270 ns of launch after capture), because some tree nets
-join points on both sides of an SRAM bank and go round its end (run
-skew-1); the tree stage now moves a trunk buffer that stands across a bank
-from its driver and loads, which at global route cut the registers more
-than 0.10 ns from the mean from 1,969 to 461 with setup +0.140 ns, and
-after the detailed route from 2,669 to 650 (worst 0.381 ns, launch after
-capture 0.304 ns; run skew-3); after these three attempts the target
-stays in `signoff/pending` with that figure and cause. Outside sign-off: the plain scan capture check
-of `make netlist-sim` (capture from reset, without the BIST first) fails
-on chain 0 for 126 unknown captured bits, a listed miss, while the capture
-after the BIST, as the tester runs it, leaves none unknown in all 8
-chains; the global-route estimate lies up to 0.222 ns from the extraction
-on the 20 worst paths timed alike, against a target of 0.15 ns (runs
-est-2, est-3), after three attempts. Weaknesses: a stricter copy of the kit's antenna deck finds 9 SRAM
-inputs (`A_BIST_ADDR` bits of banks 0, 2, 3, 4 and 5, ratios 200 to 245
-against 200) over the rule on the detailed route of run release-1.3,
-which neither sign-off, OpenROAD nor the kit's deck sees, because the
-SRAM's own metal behind each pin is left out (run antenna-1); release
-1.2's GDS was not checked for them; the eco stage buffers the sinks of
-clock nets whose pins read over 0.15 ns at the slow corner (160 in run
-release-1.3b), where the limit holds at the typical corner; release 1.2's worst
-setup slack, +0.0151 ns, is thin; a rerouted round of the repair after
-routing still costs about 30 minutes at 4 threads for pin access and two
-whole-chip router passes however few nets change; the review findings R29
-(rows through the notch) and R31 (IO supply pads away from the east
-drivers) are open.
+Open:
+
+- The layout of the repaired RTL. No make of release 1.3 has reached a
+  final database (record `runs/release_1_3.rst`). Runs release-1.3c to
+  release-1.3e stopped in or before the global route: the pair channels
+  were 79% full after the tree, the legalisation retry moved up to 390 um,
+  and shared SRAM ties crowded the pin edge. Runs release-1.3f and
+  release-1.3g (commit c6f634f, 8 and 6 threads) legalised the tree
+  within 100 um and routed globally with no overflow before or after
+  repair, setup +0.111 and +0.083 ns (slow corner, flow estimate) and 3
+  hold buffers; they had not ended at this writing. Until one ends,
+  sign-off, the netlist simulations, `make measure`, `make sram-paths`,
+  `make clock-skew` and the read-back have not run on the repaired
+  design, and the RTL repairs are checked on the RTL alone (run
+  function-4).
+- Capture-mode hold of the 13 `ring_clk` and `tck` receivers in the clk
+  domain (`u_ring.u_request_sync.first_stage`, `u_ring.shadow[10:0]`,
+  `u_tap.u_request_sync.first_stage`). The waiver is gone from
+  `constraints/test.sdc`, and the flow's hold repair now sees these
+  crossings, but sign-off has not yet judged them on a layout. Release
+  1.2's sign-off ran with the waiver, so its capture-mode hold figure does
+  not cover them; on a tree database of the old RTL the receivers missed
+  capture hold by up to 0.79 ns before this repair (run capture-hold-1).
+  Until a sign-off of release 1.3 passes capture hold, these 13 captured
+  bits cannot be trusted on the tester.
+- Utilization: 59.1% in release 1.2 against 53%, which the new outline
+  is to meet (50.7% after the detailed route of run release-1.3b), in
+  `signoff/pending`.
+- The ports on the bond pads, which sign-off counts as nets above Metal5:
+  a tool item in `signoff/pending`, last tried with signoff 1.6d in run
+  release-1.2; the project's routing_layers check stands in and passes on
+  release 1.2's final database. It was not tried again in this version,
+  since no final database of release 1.3 exists.
+- The clk tree misses the skew target of specification 11.1 on the routed
+  layout after three attempts (best 0.381 ns from the mean and 0.304 ns
+  of launch after capture, run skew-3), in `signoff/pending`.
+- Outside sign-off: the plain scan capture check of `make netlist-sim`
+  (capture from reset, without the BIST first) fails on chain 0 for 126
+  unknown captured bits, a listed miss, while the capture after the BIST,
+  as the tester runs it, leaves none unknown; the global-route estimate
+  lies up to 0.222 ns from the extraction against a target of 0.15 ns
+  (runs est-2, est-3); the review findings R29 (rows through the notch)
+  and R31 (IO supply pads away from the east drivers).
+
+Weaknesses:
+
+- Surviving mutants: `u_ring.acknowledge` never reset,
+  `u_corr_fwd.corr_valid` stuck at 1, `u_window_ctrl.store_rd_start`
+  never reset, and `u_tap.u_taken_sync.q` stuck at 1, which is reasoned
+  invisible with `tck` at 10 MHz or slower but not proven (run
+  function-4).
+- A stricter copy of the kit's antenna deck finds 9 SRAM inputs
+  (`A_BIST_ADDR` bits, ratios 200 to 245 against 200) over the rule on
+  the detailed route of run release-1.3 (run antenna-1), which neither
+  sign-off, OpenROAD nor the kit's deck sees; release 1.2's GDS was not
+  checked for them, and the diodes tried in run antenna-2 are not in the
+  flow.
+- The pair channels are about 77 to 79% full after the tree, so the
+  legalisation of repair cells can fail within 100 um and its 500 um
+  retry can move cells, clock inverters among them, far from their loads
+  (runs release-1.3c to release-1.3e); in release-1.3e 161 of 814 clock
+  inverter clones stood more than 50 um from their register.
+- The eco stage buffers the sinks of clock nets whose pins read over
+  0.135 ns at the typical corner, and its router passes took 10 to 64
+  minutes each in run release-1.3b, so repair after routing is not the
+  one of minutes that the flow aims at.
+- Release 1.2's worst setup slack, +0.0151 ns, is thin.
 
 ## Layout of the repository
 
