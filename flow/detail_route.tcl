@@ -99,9 +99,13 @@ set route_args [list \
 detailed_route {*}$route_args
 
 # Diodes where the routed wires still break a ratio, then one route of the
-# changed nets
+# changed nets. The clock mux's net is held against repair but may take a
+# diode: held, it stopped repair_antennas with ODB-0373 on llr_clk_core (run
+# release-1.3f).
 if {[check_antennas]} {
+    hold_clock_mux 0
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    hold_clock_mux 1
     detailed_route {*}[lreplace $route_args 1 1 10]
 }
 

@@ -163,6 +163,16 @@ proc route_detailed {route_args} {
     }
 }
 
+# Diodes where the routed wires break a ratio. The clock mux's net is held
+# against repair but may take a diode: held, it stopped repair_antennas with
+# ODB-0373 on llr_clk_core in the detailed route stage (run release-1.3f).
+proc antenna_diodes {} {
+    hold_clock_mux 0
+    set failed [catch {repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20} message]
+    hold_clock_mux 1
+    if {$failed} { error $message }
+}
+
 # Only the nets that changed since BEFORE, a net_snapshot, lose their wires.
 # The others keep theirs, patches included, so that the extraction reads them
 # as they were. Antenna rounds follow while they reduce the count, three at
@@ -190,7 +200,7 @@ proc reroute {stage before} {
 
     set violations [check_antennas]
     for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
-        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+        antenna_diodes
         route_detailed $route_args
         set left [check_antennas]
         utl::info FLW 72 "antenna round $round: $violations nets before, $left after"
@@ -217,7 +227,7 @@ proc reroute {stage before} {
         set markers [drt::detailed_route_num_drvs]
         set violations [check_antennas]
         if {$violations > 0} {
-            repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+            antenna_diodes
             route_detailed $route_args
             set markers [drt::detailed_route_num_drvs]
             utl::info FLW 139 "$stage: antenna round after the retry, $violations nets before, [check_antennas] after"
