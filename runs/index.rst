@@ -334,6 +334,33 @@ session with both corners loaded, the row says so.
      - not run
      - not read
      - ``release_1_3.rst``
+   * - release-1.3e
+     - the same from dded062 (register ties shared too); stopped by hand in the first global route
+     - +0.064 after the tree
+     - not read
+     - not read
+     - overflow left after 29 rounds of the first route
+     - not run
+     - not read
+     - ``release_1_3.rst``
+   * - release-1.3f
+     - one ``make THREADS=8 signoff`` from a clean checkout of c6f634f; stopped in the detailed route stage's antenna repair (ODB-0373), then continued from the global route at 601296c
+     - +0.178 after the tree; +0.111 at global route
+     - 0.000 at global route
+     - 3 hold buffers at global route
+     - 0 before and after repair
+     - 0 after detailed route; 240 antenna nets
+     - not read
+     - ``release_1_3.rst``
+   * - release-1.3g
+     - the same as release-1.3f with ``THREADS=6``; stopped by hand in the detailed route
+     - +0.178 after the tree; +0.083 at global route
+     - not read
+     - 3 hold buffers at global route
+     - 0 before and after repair
+     - not ended
+     - not read
+     - ``release_1_3.rst``
 
 2. Other Records
 ================
@@ -372,7 +399,7 @@ the registers at the SRAM pins (runs cts-2, cts-3 and place-4 to place-6).
 ``capture_hold_1.rst`` records the capture-mode hold of the ring and TAP
 receivers on a tree database and its repair in the flow's view (run
 capture-hold-1). ``release_1_3.rst`` records the makes of release 1.3 that stopped
-(runs release-1.3a, release-1.3, release-1.3b, release-1.3c and release-1.3d), the antenna check of
+(runs release-1.3a, release-1.3 and release-1.3b to release-1.3g), the antenna check of
 the SRAM inputs (runs antenna-1 and antenna-2), the global route with Metal3 at 30%
 (run grt-1) and the clock tree skew on the routed layout (runs skew-1 to
 skew-3).

@@ -482,7 +482,49 @@ earlier runs.
 Two clean clones of commit c6f634f ran ``make signoff`` side by side from
 23:37 UTC: release-1.3f with ``THREADS=8`` and release-1.3g with
 ``THREADS=6``, so that a stop of one by the legalisation's chances leaves
-the other.
+the other. Both gave the same figures up to the global route's repair:
+
+=============================================  ==============  ==============
+Figure                                         Release-1.3f    Release-1.3g
+=============================================  ==============  ==============
+Register ties removed by sharing               519             519
+Setup after detailed placement, slow (ns)      +0.188          +0.188
+Cells not legalised within 100 um (tree)       0               0
+Setup after the tree, slow (ns)                +0.178          +0.178
+Global route overflow, before / after repair   0 / 0           0 / 0
+Setup at global route, before repair (ns)      -2.002          -2.002
+Slew repair at global route                    150 buffers     150 buffers
+Cells not legalised within 100 um (route)      2, then 1       2, then 3
+Cells the retry moved more than 100 um         1               4
+Hold repair at global route                    3 buffers       3 buffers
+Setup at global route, slow (ns)               +0.111          +0.083
+Read slack at global route (ns)                +1.111 to       +1.120 to
+                                               +1.594          +1.594
+Write slack at global route (ns)               +0.433 to       +0.433 to
+                                               +1.608          +1.595
+Detailed route violations                      0               not ended
+Antenna nets after the detailed route          240             238
+=============================================  ==============  ==============
+
+The first global route cleared its overflow in 7 rounds, as release-1.3c's
+had. Release-1.3f's detailed route ended with no violation after 30
+minutes (both makes side by side), and the stage then stopped in its
+antenna repair:
+
+::
+
+    [INFO ANT-0002] Found 240 net violations.
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net llr_clk_core
+
+``llr_clk_core`` is the output net of the clock mux, which the flow holds
+against repair so that no clone of the mux takes the ``llr_clk`` pad
+(``hold_clock_mux``); one of the 240 nets over its ratio was that net, and
+``repair_antennas`` may not add a diode to a net held so. Release-1.3g was
+stopped by hand at 01:27 in its detailed route, since it would meet the
+same stop. Commit 601296c takes the hold off around each
+``repair_antennas`` of the detailed route and eco stages. The same build
+folder of release-1.3f then went on from its global route database with
+``make THREADS=8 signoff`` at that commit from 01:28 UTC.
 
 9. Not Run
 ==========

@@ -37,10 +37,12 @@ RTL repairs and the hold of the `ring_clk` and `tck` crossings repaired in
 the flow. No make of it has reached a final database: runs release-1.3a,
 release-1.3 and release-1.3b (commits 7ce2ab0, 4d12210, 1973a81, RTL
 before the repairs) stopped in the global route or the eco stage, and runs
-release-1.3c and release-1.3d (commits 1cbe02c and aa835b9, with the
-repairs) stopped in or before the global route, where the pair channels,
-79% full after the tree, left repair cells without a site (record
-`runs/release_1_3.rst`, section 8). So the layout of the repaired RTL is
+release-1.3c to release-1.3e (commits 1cbe02c, aa835b9 and dded062,
+with the repairs) stopped in or before the global route, where the pair
+channels, 79% full after the tree, left repair cells without a site, and
+run release-1.3f (commits c6f634f and 601296c) routed the chip with no
+overflow and no routing violation and had not ended when this commit was
+made (record `runs/release_1_3.rst`, section 8). So the layout of the repaired RTL is
 not built, not signed off and not simulated at gate level, and every
 layout figure below is release 1.2's, of the RTL before the repairs,
 unless a run of release 1.3 is named. Function figures come from run
@@ -59,7 +61,7 @@ function-4 (RTL of commit 6de2378, bench of e787504).
 | Slew, capacitance, fanout | within Liberty and the SDC | met: every slew, capacitance and fanout item passes in every mode and corner (release-1.1 had three drivers over); tdo timed into 9 pF | release-1.2 |
 | Clock pin slew | at most 150 ps | met at every clock pin (clocks 50 of 50) | release-1.2 |
 | Utilization of the reachable core | at most 53% | 59.1% (1,302,785 of 2,204,002 um2); at the new outline 50.8% after the detailed route (1,247,311 of 2,455,153 um2), the final layout not reached | release-1.2 (`make measure`), release-1.3 |
-| Global-route overflow | none | 0 before and after repair, also at the new outline | release-1.2, release-1.3 |
+| Global-route overflow | none | 0 before and after repair, also at the new outline with the repaired RTL (release-1.3c had 6,639 after a failed legalisation) | release-1.2, release-1.3, release-1.3f |
 | Antenna, DRC, LVS, power and drop | clean, 1.6% drop | antenna, DRC (kit decks with density; extra rules left out above 10,000 cells), LVS 28 of 28, grid, power 144.3 mW and static drop 0.888% (VDD) and 0.757% (VSS) pass; BIST drop estimate 1.213% (VDD) | release-1.2 |
 | Routing, grid, placement, macros | clean | all pass but the ports on the bond pads' TopMetal2, a tool item; the project's routing_layers check passes on the final database | release-1.2 |
 | Scan | 8 chains within one flop, lockup at every change of clock or edge, shift and capture through every chain | 6 x 1,240 and 2 x 1,239 flops with 25 lockups; flush and random pattern through all 8 chains with 0 bits wrong; captured after the BIST through the TAP, 0 of 9,932 bits wrong or unknown; the plain capture from reset leaves 126 unknown captured bits of 1,242 in chain 0 against at most 10% (a listed miss) | netlist-sim on release-1.2 |
@@ -134,7 +136,11 @@ Open:
   release-1.3g (commit c6f634f, 8 and 6 threads) legalised the tree
   within 100 um and routed globally with no overflow before or after
   repair, setup +0.111 and +0.083 ns (slow corner, flow estimate) and 3
-  hold buffers; they had not ended at this writing. Until one ends,
+  hold buffers. Release-1.3f's detailed route ended with no violation and
+  240 antenna nets, and the stage stopped in the antenna repair on the
+  clock mux's held net (ODB-0373); with that mended (commit 601296c) the
+  same build went on from its global route and was in progress at this
+  writing (record section 8.5). Until a make ends,
   sign-off, the netlist simulations, `make measure`, `make sram-paths`,
   `make clock-skew` and the read-back have not run on the repaired
   design, and the RTL repairs are checked on the RTL alone (run
