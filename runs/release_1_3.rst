@@ -524,7 +524,43 @@ stopped by hand at 01:27 in its detailed route, since it would meet the
 same stop. Commit 601296c takes the hold off around each
 ``repair_antennas`` of the detailed route and eco stages. The same build
 folder of release-1.3f then went on from its global route database with
-``make THREADS=8 signoff`` at that commit from 01:28 UTC.
+``make THREADS=8 signoff`` at that commit from 01:28 UTC. Its detailed
+route stage ended at 02:17 with the same route (0 violations, 240
+antenna nets), one antenna repair and a route of 10 rounds with 0
+violations, 17 antenna nets left for the eco stage's rounds. The eco
+stage's first extraction, one corner per session, read:
+
+::
+
+    flow     slow    -1.0846   -1.9427  u_core.u_ref_bank_6.u_collar.fail$_DFFE_PN0P_/D   +0.2769    0.0000  u_core.u_ref_bank_0.sram_din[43]$_DFF_N_/SCD
+    flow     fast    +2.3359    0.0000  u_core.u_ref_bank_5.u_collar.a_bist_ren$_DFF_NN0_/RESET_B   +0.0433    0.0000  u_core.u_ref_bank_4.dout[12]$_DFFE_PN0P_/SCD
+
+and it then buffered the sinks of clock nets whose pins read over 0.135
+ns at the typical corner. The stage was running when this record was
+written.
+
+8.6 Test-Mode Hold after the Detailed Route
+-------------------------------------------
+
+``flow/corner_timing.tcl`` with ``MODES="capture shift"`` timed release-1.3f's
+detailed route database on the eco stage's extraction
+(``eco/routed.spef``), one corner per session:
+
+::
+
+    mode     corner     setup       tns  endpoint                              hold       tns  endpoint
+    capture  slow    +0.8238    0.0000  u_core.u_corr_bwd.delay_line[1043]$_DFF_PN0_/RESET_B   -0.2923   -0.2923  u_core.u_ref_bank_1.sram_din[0]$_DFF_N_/SCD
+    capture  fast    +4.2955    0.0000  u_core.u_sample_if.capture_data[15]$_DFF_N_/D   -0.3293   -0.3293  u_core.u_ref_bank_1.sram_din[0]$_DFF_N_/SCD
+    shift    slow    +0.8238    0.0000  u_core.u_corr_bwd.delay_line[1043]$_DFF_PN0_/RESET_B   -0.2923   -0.2923  u_core.u_ref_bank_1.sram_din[0]$_DFF_N_/SCD
+    shift    fast    +4.2955    0.0000  u_core.u_sample_if.capture_data[15]$_DFF_N_/D   -0.3293   -0.3293  u_core.u_ref_bank_1.sram_din[0]$_DFF_N_/SCD
+
+Hold TNS equals the worst slack in each mode and corner, so one endpoint
+misses: the scan data pin of bank 1's ``sram_din[0]`` register, -0.329 ns
+at the fast corner. The 13 ``ring_clk`` and ``tck`` receivers meet capture
+hold on this extraction. The scan hop misses in the test modes only (the
+flow's own view reads +0.277 ns at its worst), so the eco stage, which
+repairs with the flow's constraints, does not see it. This is the flow's
+extraction, not sign-off's.
 
 9. Not Run
 ==========

@@ -153,8 +153,12 @@ Open:
   1.2's sign-off ran with the waiver, so its capture-mode hold figure does
   not cover them; on a tree database of the old RTL the receivers missed
   capture hold by up to 0.79 ns before this repair (run capture-hold-1).
-  Until a sign-off of release 1.3 passes capture hold, these 13 captured
-  bits cannot be trusted on the tester.
+  On the flow's extraction of release-1.3f's detailed route they are met,
+  and capture and shift hold miss at one scan data pin only, bank 1's
+  `sram_din[0]`, by 0.329 ns at the fast corner, which the eco stage does
+  not see because it repairs with the functional constraints (record
+  section 8.6). Until a sign-off of release 1.3 passes capture hold, these
+  captured bits cannot be trusted on the tester.
 - Utilization: 59.1% in release 1.2 against 53%, which the new outline
   is to meet (50.7% after the detailed route of run release-1.3b), in
   `signoff/pending`.
