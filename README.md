@@ -98,8 +98,9 @@ limit; its sign-off left two SRAM output pins of bank 3 over 64 fF.
 
 Figures come from release 1.2 (commit e0f54e3) unless a run of the second
 freeze's outline is named: runs release-1.3f and release-1.3g were made at
-commit c6f634f, release-1.3e at dded062, release-1.3d at aa835b9,
-release-1.3c at 1cbe02c, release-1.3b at 1973a81, release-1.3 and grt-1
+commit c6f634f (release-1.3f went on from its global route at 601296c), release-1.3e at dded062, release-1.3d at aa835b9,
+release-1.3c at 1cbe02c, function-4 at 6de2378 with the bench of e787504,
+release-1.3b at 1973a81, release-1.3 and grt-1
 at 4d12210, release-1.3a at 7ce2ab0, and the earlier runs of that outline
 at 88f866d and its parents.
 
