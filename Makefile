@@ -22,8 +22,8 @@ SETTINGS := flow/settings.tcl
 FLOW_SDC := constraints/flow.sdc constraints/functional.sdc constraints/common.sdc
 
 # Run one stage script, whose database is written only when it succeeds
-stage = @mkdir -p $(BUILD)/logs && $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null \
-        || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+stage = @mkdir -p $(BUILD)/logs && $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > $(BUILD)/logs/$(1).out 2>&1 \
+        || { tail -20 $(BUILD)/logs/$(1).out; exit 1; }
 
 .PHONY: test function synth floorplan place route gds handoff handoff-check handoff-check-bad signoff netlist-sim \
         measure measure-bad sram-paths clock-skew clock-skew-bad ci reports check-modes check-layout check-floorplan check-floorplan-final check-floorplan-bad check-route-gate-bad \

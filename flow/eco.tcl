@@ -272,7 +272,16 @@ if {[llength $passing]} { set_false_path -setup -to $passing }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 remove_buffer_chains 0.3
-if {[llength $passing]} { reset_path -setup -to $passing }
+# The exceptions come off again for hold repair. Each of these endpoints had
+# a finite slack under 0.3 ns; one that still reads INF keeps its exception.
+if {[llength $passing]} {
+    unset_path_exceptions -setup -to $passing
+    set kept 0
+    foreach pin $passing {
+        if {![regexp {^-?[0-9.]+(e[-+]?[0-9]+)?$} [get_property $pin slack_max]]} { incr kept }
+    }
+    if {$kept} { utl::error FLW 173 "$kept of [llength $passing] endpoints kept their setup exception" }
+}
 repair_timing -hold  -hold_margin  0.05 -setup_margin 0.0 -repair_tns 100
 
 # ------------------------------------------------------------------------------
