@@ -344,12 +344,21 @@ session with both corners loaded, the row says so.
      - not read
      - ``release_1_3.rst``
    * - release-1.3f
-     - one ``make THREADS=8 signoff`` from a clean checkout of c6f634f; stopped in the detailed route stage's antenna repair (ODB-0373), then continued from the global route at 601296c
-     - +0.178 after the tree; +0.111 at global route
-     - 0.000 at global route
-     - 3 hold buffers at global route
+     - one ``make THREADS=8 signoff`` from a clean checkout of c6f634f; stopped in the detailed route stage's antenna repair (ODB-0373), continued from the global route at 601296c and from the detailed route at 2fce0de; eco_size stopped by hand in round 4, final stages from its round-1 database; whole sign-off SIGNOFF FAIL (slack, clocks, electrical; routing open)
+     - +0.111 at global route; -0.27306 (sign-off, bank 5 collar)
+     - -0.273 (sign-off, func and bist)
+     - met in every mode and corner (sign-off)
      - 0 before and after repair
-     - 0 after detailed route; 240 antenna nets
+     - DRC and LVS pass (sign-off)
+     - 1,249,120 (50.9% of the reachable core)
+     - ``release_1_3.rst``
+   * - eco-setup-1
+     - ``flow/eco_setup.tcl`` by hand on a copy of release-1.3f's eco_size round-1 database, 3 threads; routed again, not signed off
+     - +0.0679 (flow's extraction, one corner per session)
+     - 0.000 (flow)
+     - +0.0527 fast (flow)
+     - not run
+     - 0 violations, 0 antenna nets
      - not read
      - ``release_1_3.rst``
    * - release-1.3g
@@ -398,8 +407,10 @@ recovery trials, the outline of the second freeze and the placements with
 the registers at the SRAM pins (runs cts-2, cts-3 and place-4 to place-6).
 ``capture_hold_1.rst`` records the capture-mode hold of the ring and TAP
 receivers on a tree database and its repair in the flow's view (run
-capture-hold-1). ``release_1_3.rst`` records the makes of release 1.3 that stopped
-(runs release-1.3a, release-1.3 and release-1.3b to release-1.3g), the antenna check of
+capture-hold-1). ``release_1_3.rst`` records the makes of release 1.3 (runs release-1.3a,
+release-1.3 and release-1.3b to release-1.3g, of which release-1.3f
+reached a final database and a whole sign-off), the setup repair tried on
+a copy of its eco_size database (run eco-setup-1), the antenna check of
 the SRAM inputs (runs antenna-1 and antenna-2), the global route with Metal3 at 30%
 (run grt-1) and the clock tree skew on the routed layout (runs skew-1 to
 skew-3).

@@ -32,6 +32,9 @@ floorplan to detailed placement 10, tree 4, global route 9, detailed route
 one of release 1.2 up to the detailed route. The third make, run
 release-1.3b at commit 1973a81, stopped in the eco stage too, on one
 short that the retry of the named nets did not clear (section 6).
+The eighth make, run release-1.3f (sections 8.5 to 8.8), reached a final
+database, a GDS, the hand-off views and a whole sign-off, at the RTL and
+flow of commit 2fce0de.
 
 2. The First Make, Run release-1.3a
 ===================================
@@ -536,8 +539,8 @@ stage's first extraction, one corner per session, read:
     flow     fast    +2.3359    0.0000  u_core.u_ref_bank_5.u_collar.a_bist_ren$_DFF_NN0_/RESET_B   +0.0433    0.0000  u_core.u_ref_bank_4.dout[12]$_DFFE_PN0P_/SCD
 
 and it then buffered the sinks of clock nets whose pins read over 0.135
-ns at the typical corner. The stage was running when this record was
-written.
+ns at the typical corner. That stage stopped on a Tcl error before its
+hold repair (section 8.7).
 
 8.6 Test-Mode Hold after the Detailed Route
 -------------------------------------------
@@ -559,15 +562,272 @@ misses: the scan data pin of bank 1's ``sram_din[0]`` register, -0.329 ns
 at the fast corner. The 13 ``ring_clk`` and ``tck`` receivers meet capture
 hold on this extraction. The scan hop misses in the test modes only (the
 flow's own view reads +0.277 ns at its worst), so the eco stage, which
-repairs with the flow's constraints, does not see it. This is the flow's
+repairs with the flow's constraints, does not see it as a hold miss. The
+hop runs from the lockup latch ``scan_lockup_0_4`` (after a rising-edge
+``ring_clk`` register) into a falling-edge clk register, a change of edge
+for which the eco stage adds three delay cells after the latch; on the
+eco stage's database the miss is gone (section 8.7). This is the flow's
 extraction, not sign-off's.
+
+8.7 The Eco Stage at Commit 2fce0de
+-----------------------------------
+
+The eco stage of section 8.5 ended at 02:54 UTC with exit status 1 and a
+log whose last line was ``FLW-0065``. Its Tcl error had gone to standard
+output, which the Makefile sent to ``/dev/null``. Run again by hand, the
+stage printed::
+
+    Error: eco.tcl, 275 invalid command name "reset_path"
+
+That line, from commit 6de2378, takes the setup exceptions off the
+endpoints that the repair on the placement estimate leaves out. No
+earlier make had reached it. Commit 2fce0de makes two changes:
+
+- The line now calls ``unset_path_exceptions``. The stage then checks
+  that every endpoint it freed reads a finite setup slack again
+  (``FLW-0173``). In a scratch session on the detailed route database,
+  31 of 31 endpoints read INF under the exception, and 0 of 31 did after
+  the command.
+- Each stage now writes its output to ``logs/STAGE.out``, and make
+  prints the tail of that file when the stage fails.
+
+The same build folder went on from the detailed route with
+``make THREADS=8 signoff`` at commit 2fce0de from 03:38 UTC. The eco
+stage ended at 04:23:
+
+=====================================================  ==========================
+Eco stage, run release-1.3f                            Figure
+=====================================================  ==========================
+Clock nets split to the fanout limit                   3 (tck root 16 sinks, ring_clk root 32, one leaf)
+Clock nets buffered at their sinks (over 0.135 ns)     15
+Lockup latches with delay cells (change of edge)       22
+Repair on the extraction, design rules                 47 buffers on 39 nets, 3 resized
+Repair on the extraction, setup                        -0.750 ns left (bank 6 collar ``fail``)
+Endpoints under 0.15 ns on the extraction              4 (4,828 under 0.3 ns on the estimate left out)
+Repair on the estimate                                 7 buffers, 2 rebuffers, +0.300 ns there
+Hold buffers                                           9
+Cells the legalisation retry moved more than 100 um    19, at most 187.4 um
+Nets routed again                                      289, 0 violations
+Antenna nets, before / after one repair                24 / 0 (37 diodes, 1 jumper)
+Setup on its extraction, slow (ns)                     -2.3584 (TNS -1,497.31)
+Hold on its extraction, slow / fast (ns)               -0.3647 / -0.1369
+=====================================================  ==========================
+
+The timing reports of that extraction name the two causes:
+
+- Setup. The worst endpoint is the recovery check of
+  ``u_corr_fwd.g_lane[0].u_product_i.partial_carry[3]``. The reset
+  reaches it through ``fanout13125`` to ``fanout13121``, which are
+  ``sg13g2_buf_1`` cells that the design-rule repair on the extraction
+  inserted for fanout. Their nets had no parasitics in that session
+  (``EST-0027``). Once routed, ``fanout13124`` drove 0.353 pF with
+  2.23 ns edges (1.73 ns of delay). The stage's comment says that repair
+  only sizes cells on the extraction. That is wrong: it also inserts
+  buffers for fanout.
+- Hold. The worst endpoint is bank 2's ``sram_din[44]``, whose clock
+  passes through ``net12299_sharpen``, one of the sink buffers that the
+  retry moved. The clock inverter in front of it (``sg13g2_inv_1``) then
+  drove 0.132 pF with 0.83 ns edges, and the register's clock came
+  1.3 ns after that of its scan neighbour ``sram_din[42]``.
+
+The legalisation within 100 um failed for 12 of the 15 sink buffers.
+The sink of ``net12299_sharpen`` is in no region, since the write
+registers are not held in regions. The sinks of the other 11 buffers
+were not looked at. The likely cause is the full pair channels
+(section 8.3), but the free sites around those buffers were not
+counted.
+
+``flow/corner_timing.tcl`` with ``MODES="capture shift"`` timed the
+eco database on the stage's closing extraction (``eco/repaired.spef``).
+The hold miss at bank 1's ``sram_din[0]`` (section 8.6) is gone. In both
+test modes the worst hold is the flow view's, bank 2's ``sram_din[44]``,
+at -0.3646 ns (slow).
+
+The eco_size stage sized the reset path back:
+
+=====================================================  ==============  ==============
+Eco_size, run release-1.3f                             Setup, slow     Hold, fast
+=====================================================  ==============  ==============
+Setup endpoints found by its first sizing              1,267           --
+After that sizing, in its session (ns)                 +0.007          --
+Its first reroute, one corner per session (ns)         -0.3762         +0.0520
+After round 1 (10 resized, 1 buffered) (ns)            -0.2731         +0.0527
+After round 2 (2 resized) (ns)                         -0.0389         +0.0525
+After round 3 (none resized, 1 by setup repair) (ns)   -0.0419         +0.0527
+=====================================================  ==============  ==============
+
+Each of its reroutes legalised again with the 500 um retry. The retry
+moved 3 hold buffers, then ``fanout10048`` and bank 3's ``sram_din[49]``,
+then bank 3's ``sram_din[50]``, each more than 100 um. On the database
+of round 1 (a copy, timed in ``/var/cache`` with all four modes by
+``flow/corner_timing.tcl``), one endpoint missed. It was bank 5's
+collar ``fail`` register, at -0.2731 ns in func and bist. Its path from
+``dout[54]`` runs through five nets of 0.08 to 0.18 pF, each driven by
+an ``_1`` or ``_2`` cell: the collar's compare gates are spread along
+the 785 um pin edge of the bank. Shift and capture met setup by
++0.2056 ns, every mode met hold by +0.0527 ns at the fast corner, and
+the 13 ``ring_clk`` and ``tck`` receivers met capture hold.
+
+The rounds go on while the look with 10% more capacitance finds drivers
+over a limit. Round 3 found such drivers but changed none of them (0
+resized, 0 buffered), so rounds 4 to 6 would only have repeated the
+sizing for setup and hold and a reroute. Round 3 alone took 14 minutes,
+and the session had too little time left for three more, so the make was
+stopped by hand at 06:55, in round 4's route. On that signal make deleted
+its target ``eco_size.odb``, and the databases of rounds 2 and 3 were
+lost. The copy of round 1's database taken at 05:43, with its closing
+extraction, went back into the build folder. ``make THREADS=8 signoff``
+then went on from it at 06:56 with the final stage. The final database
+is therefore eco_size's round-1 result, whose setup reads -0.2731 ns in
+func and bist on the flow's extraction.
+
+Four weaknesses of the flow were found in this run and are not yet
+mended:
+
+- The eco stage's design-rule repair on the extraction inserts
+  ``sg13g2_buf_1`` cells for fanout on nets that have no parasitics yet.
+- Every legalisation of the eco stages fell back to the 500 um retry,
+  and each retry moved new or resized cells more than 100 um.
+- The eco_size rounds do not stop when a round changes no driver.
+- A stage that is stopped by a signal loses its database.
+
+8.8 Final Database and Sign-Off of Run Release-1.3f
+---------------------------------------------------
+
+The final stage read eco_size's round-1 database and timed every mode,
+one corner per session, on its closing extraction (``final.log``):
+
+::
+
+    func     slow    -0.2731   -0.2731  u_core.u_ref_bank_5.u_collar.fail$_DFFE_PN0P_/D   +0.2779    0.0000  u_core.u_ref_bank_2.sram_din[48]$_DFF_N_/SCD
+    func     fast    +2.3035    0.0000  u_core.u_ref_bank_3.u_collar.a_bist_addr[6]$_DFF_NN0_/RESET_B   +0.0527    0.0000  u_core.u_ref_bank_0.sram_din[43]$_DFF_N_/SCD
+    shift    slow    +0.2056    0.0000  u_core.u_forward_search.g_unit[0].metric_stage2[13]$_DFF_PN0_/RESET_B   +0.2779    0.0000  u_core.u_ref_bank_2.sram_din[48]$_DFF_N_/SCD
+    shift    fast    +4.3081    0.0000  u_core.u_sample_if.capture_data[15]$_DFF_N_/D   +0.0527    0.0000  u_core.u_ref_bank_0.sram_din[43]$_DFF_N_/SCD
+
+Capture equals shift and bist equals func. The GDS, the hand-off views
+and the whole sign-off run with ``--record`` followed under the same
+``make``, with the netlist simulations and measurements beside it.
+Sign-off (``build/flow/signoff``, signoff 1.6d; check lines in ``runs/release_1_3f_signoff.txt``) gave:
+
+::
+
+    SIGNOFF FAIL cpmd_chip (not signed off): 25 passed; failed: slack,
+    clocks, electrical; open: routing; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+============================  ===============================================
+Check                         Result
+============================  ===============================================
+slack                         76 of 78: setup -0.27306 ns in func and bist
+                              (slow); shift and capture +0.2056 ns; hold at
+                              least +0.0527 ns (fast) in every mode
+clocks                        46 of 50: one clock pin at 387.83 ps (typical)
+electrical                    25 of 37: three slew pins and one capacitance
+                              pin, in each mode
+routing                       5 of 6: the pending tool item top_layer
+lvs, drc, antenna, grid       pass (28, 3, 1 and 11 items)
+power, ir                     121.9 mW (typical, workload); static drop
+                              0.754% VDD and 0.617% VSS (limit 1.6%)
+gatesim, equiv, crossings     pass (24, 6 and 13 items)
+every other check             pass
+============================  ===============================================
+
+The misses, from sign-off's reports:
+
+- Setup in func and bist at the slow corner: -0.27306 ns from bank 5's
+  ``dout[54]`` to its collar's ``fail`` register. One of 21,212
+  endpoints misses. This is the flow's figure to the fourth decimal.
+- Clock slew at the typical corner: 387.83 ps at bank 3's
+  ``sram_din[49]`` clock pin, against 150 ps, in all four modes. The
+  legalisation retry of eco_size's first reroute named this register
+  among the cells it moved more than 100 um, so the register now stands
+  away from the clock inverter in front of it.
+- Electrical, in all four modes:
+
+  - Slew at bank 3's ``A_DIN[50]``: 0.9072 ns at the slow corner
+    (against 0.5952) and 0.5294 ns at the typical corner (against
+    0.476).
+  - Slew at bank 2's ``A_DIN[46]``: 0.6457 ns at the slow corner.
+  - Slew at ``u_pad_test_mode/p2c``: 1.46 ns against 1.2. The flow's
+    slew report on the detailed route listed that pin at 1.46 ns too,
+    and no stage repairs the net behind an input pad.
+  - Capacitance at ``u_pair_port_b.bank_wr_data[17]``: 328 fF against
+    300 fF.
+
+- Routing: the pending tool item ``top_layer``, tried again with
+  signoff 1.6d. The same 40 signal ports on their bond pads' TopMetal2
+  openings are counted as nets above Metal5.
+
+Hold, recovery and removal pass in every mode and corner, capture mode
+included. The 13 ``ring_clk`` and ``tck`` receivers are therefore judged
+by sign-off on a layout for the first time, and they pass.
+
+Beside and after the sign-off run, under the same ``make``:
+
+- ``make netlist-sim``: PASS on ``build/flow/final/cpmd_chip.v``. All 8
+  chains shift the flush and random patterns with 0 wrong bits. Chain
+  lengths at the pins are 1,243 cycles (chain 0), 1,241 (1, 2, 4, 5, 6)
+  and 1,240 (3, 7), equal to the map. The plain capture from reset gives
+  0 wrong bits, with 64, 16 and 64 unknown captured bits in chains 0, 2
+  and 5, within its 10%. The capture after the BIST through the TAP
+  (25,973 cycles, status 001) gives 0 wrong and 3 unknown bits (chain
+  5). IDCODE and BYPASS read back. All 10 SRAMs pass BIST in 25,960
+  cycles. No control output is unknown after reset. Each check fails on
+  its bad input. The plain capture check, a listed miss in release 1.2
+  (126 unknown bits in chain 0), passes here.
+- ``make measure``: 7 of 7 pass. Utilization is 50.9% of the reachable
+  core, against at most 53%. The BIST drop estimate is 0.797% (VDD) and
+  0.790% (VSS) at 102.48 mW.
+- ``make sram-paths`` (sign-off's slow parasitics):
+
+  - A_DOUT loads at most 9.31 fF, with no buffer;
+  - read slack +1.0209 to +1.6060 ns;
+  - write slack +0.3964 to +1.6264 ns.
+
+- ``make clock-skew``: fails, as specification 11.1 is still missed
+  (pending row ``clock_skew_11_1``).
+
+  - 417 of 8,913 rising-edge registers lie more than 0.10 ns from the
+    mean, the worst 0.262 ns.
+  - 31 of 25,711 paths launch more than 0.15 ns after capture, the
+    worst 0.248 ns.
+  - ``make clock-skew-bad`` fails on its bad copy, as it must.
+
+- ``make handoff-check``: PASS, 48 items. The worst slack per mode and corner of the netlist, read with the hand-off SPEF and SDC in OpenSTA, lies within 0.0427 ns of sign-off's in func and bist (limit 0.15 ns) and within 0.1773 ns in shift and capture (limit 0.8 ns). ``make handoff-check-bad`` fails on the bad views, as it must.
+
+8.9 Run eco-setup-1
+-------------------
+
+``flow/eco_setup.tcl`` (the committed script, comments aside) ran once by
+hand with 3 threads on the copy of eco_size's round-1 database, in a
+scratch build folder under ``/var/cache``, beside the final stages of
+release-1.3f:
+
+- It found one path under its 0.05 ns margin, bank 5's collar path.
+- It buffered 5 nets of that path at their drivers with
+  ``sg13g2_buf_8``: those of ``dout[54]`` and of ``_203290_``,
+  ``_220446_``, ``_220497_`` and ``_220500_``, whose loads saw 0.68 to
+  1.89 ns edges.
+- The read register's buffer joined its band's group. The legalisation
+  retry still moved ``_220446__setup13191`` 166 um.
+- It routed 10 nets again, with 0 violations and 0 antenna nets.
+- Its own extraction read setup +0.0679 ns (slow, at bank 2's
+  ``rd_data[1]``) and hold +0.0527 ns (fast), one corner per session in
+  the flow's view.
+
+Neither sign-off nor the later stages ran on that database. The script
+is not yet a stage of the make.
 
 9. Not Run
 ==========
 
-No final database of release 1.3 exists. Sign-off, the netlist
-simulations, ``make measure``, ``make sram-paths``, ``make clock-skew`` on
-sign-off's parasitics, the read-back, the area by class and the layout
-picture of release 1.3 were not run, and utilization at the new outline is
-not measured on a final layout. The figures of the README and the
-specification stay those of release 1.2 where they name it.
+On release-1.3f's final database, the following were not run:
+
+- the stricter copy of the antenna deck (section 7), so the SRAM inputs'
+  antennas are not checked on this GDS;
+- the area by class (``scripts/area_classes.tcl``).
+
+Neither was run, for lack of time in the session.
+
+No make has yet run the eco_setup stage, and sign-off has not read
+run eco-setup-1's database.
