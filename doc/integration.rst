@@ -463,7 +463,8 @@ boundary register. The sequence below runs the memory BIST in the field.
 4. Shift 12 bits with bit 0 = 1 into the data register and pass Update-DR.
    The run starts.
 5. Read the data register every few ``tck`` cycles. ``bist_running`` (bit 1)
-   is 1 during the run, which takes about 26,000 ``clk`` cycles (195 us).
+   is 1 during the run, which takes about 192 us (interface specification,
+   section 6.2).
 6. When ``bist_done`` (bit 0) is 1, bits 11:2 give one fail bit per SRAM,
    bit 2+i for SRAM i. All zero is a pass.
 7. Clear ``det_reset`` through the ring to resume detection.

@@ -686,9 +686,8 @@ takes from period n + 1 on.
 
 Only a change of ``pair_align`` acts. When the applied value changes while a
 lone sample is held, that sample is discarded. When no sample is held, the
-next valid sample is discarded. Either way the pairing moves by one sample.
-Changes applied with no valid sample between them discard that one sample
-together. A change applied while the detector is in reset, or by the load
+next valid sample is discarded, once for all the changes applied before it.
+Either way the pairing moves by one sample. A change applied while the detector is in reset, or by the load
 that sets or releases ``det_reset``, discards no sample.
 
 5.2 Samples near a configuration change

@@ -209,7 +209,7 @@ The BIST runs in the bist mode, with ``test_mode`` = 0, ``scan_en`` = 0,
    ``tck`` cycles after its start fails the device.
 7. Read the fail bits from the last status, as listed in section 6.2.
 
-A run takes about 26,000 ``clk`` cycles (195 us). The engine tests the
+A run takes about 192 us (interface specification, section 6.2). The engine tests the
 sample store and the reorder memory together, then the reference banks in
 pairs, so that the supply current stays within the budget of the grid. The
 run must be made with ``clk`` at 133 MHz, the rate at which the bist mode is
@@ -276,19 +276,19 @@ its run record; the release build's are in ``runs/release_1_2.rst`` of the
 project. The chain lengths, bit counts and BIST run length repeat in every
 build with the same chain map.
 
-=============================================  =================================
-Check                                          Result (route-5)
-=============================================  =================================
-Chain lengths at the pins against the map      8 of 8 equal
-Flush and random shift, bits wrong             0 of 20,880
-Capture, bits different from Icarus            0 of 9,932, 176 unknown
-Capture after BIST, bits different             0 of 9,932, 0 unknown
-Outputs in the capture cycle                   0 of 11 different
-IDCODE, BYPASS, unused code                    pass
-BIST run length (Update-DR to ``bist_done``)   194.7 us, 25,960 ``clk`` cycles
-BIST result                                    0x001, all ten SRAMs pass
-Control outputs unknown after ``rst_n``        none in 600 ``clk`` cycles
-=============================================  =================================
+===================================================  =================================
+Check                                                Result (route-5)
+===================================================  =================================
+Chain lengths at the pins against the map            8 of 8 equal
+Flush and random shift, bits wrong                   0 of 20,880
+Capture, bits different from Icarus                  0 of 9,932, 176 unknown
+Capture after BIST, bits different                   0 of 9,932, 0 unknown
+Outputs in the capture cycle                         0 of 11 different
+IDCODE, BYPASS, unused code                          pass
+BIST run length (BIST instruction to ``bist_done``)  194.7 us, 25,960 ``clk`` cycles
+BIST result                                          0x001, all ten SRAMs pass
+Control outputs unknown after ``rst_n``              none in 600 ``clk`` cycles
+===================================================  =================================
 
 A chain passes the capture check only if at most a tenth of its captured
 bits are unknown. Chain 0 holds 126 unknown bits of 1,242 (chains 1 and 2
