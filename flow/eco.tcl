@@ -238,11 +238,15 @@ utl::info FLW 73 "delay cells after $delayed lockup latches"
 # Repair
 # ------------------------------------------------------------------------------
 
-# First on the extracted wires, where repair only sizes cells. The setup
-# margin stands for the vias' resistance, which the extraction rules leave
-# out.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.15 -repair_tns 100
+# First on the extracted wires, by cell size alone. The setup margin stands
+# for the vias' resistance, which the extraction rules leave out. The new
+# clock buffers and delay cells above have no parasitics there (EST-0027),
+# and in run release-1.3f repair_design at this point hung 47 sg13g2_buf_1
+# on 39 nets, fanout repairs among them; the reset paths read -2.358 ns once
+# they were routed. Design rules are therefore repaired only on the
+# estimate below.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning
 
 # Then on wires estimated from the placement, where repair also inserts
 # buffers. The estimate misses the detours of routed wires, so the margin

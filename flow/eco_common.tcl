@@ -95,16 +95,63 @@ proc master_names {} {
     return $masters
 }
 
+# Cells whose resize was taken back, which later rounds do not resize again
+set kept_size [dict create]
+
 proc legalize_changed {masters} {
+    set block  [ord::get_db_block]
     set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $masters [$inst getName]]} continue
-        if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} continue
+    set start  [dict create]
+    foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        } else {
+            dict set start $inst [$inst getLocation]
+        }
     }
     legalize
+
+    # A resize that finds no room near its cell is taken back. In run
+    # release-1.3f, eco_size gave bank 3's write register sram_din[49] its
+    # second size, and the legalisation retry moved it 166 um from its SRAM
+    # pin and clock: its clock pin then saw 388 ps edges at the typical
+    # corner (limit 150) and the scan wire to it slowed A_DIN[50] to 0.907
+    # ns (limit 0.595). Such a cell gets its old size and place back and is
+    # legalised again with every other cell held. A new cell that moves so
+    # far is named.
+    set limit    [expr {50 * [$block getDbUnitsPerMicron]}]
+    set reverted {}
+    set far      {}
+    dict for {inst location} $start {
+        lassign $location x y
+        lassign [$inst getLocation] x_new y_new
+        if {abs($x_new - $x) + abs($y_new - $y) <= $limit} continue
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            lappend far $name
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+        $inst setLocation $x $y
+        lappend reverted $inst
+        dict set ::kept_size $name 1
+    }
+    if {[llength $reverted]} {
+        foreach inst [dict keys $start] {
+            if {[lsearch -exact $reverted $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        utl::warn FLW 140 "[llength $reverted] resized cells moved more than 50 um and keep their old size: [join [lmap inst $reverted {$inst getName}] {, }]"
+        legalize
+    }
+    if {[llength $far]} {
+        utl::warn FLW 141 "[llength $far] new cells placed more than 50 um from where they were put: [join [lrange $far 0 19] {, }]"
+    }
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 

@@ -197,6 +197,25 @@ proc loaded_macro_outputs {margin} {
 
 # Each driver of ENTRIES (instance, net, macro pin or "") gets its largest
 # size, or a buffer where it has none; returns the two counts
+# Whether repair_drivers would change anything for ENTRIES: a driver with a
+# larger size, or one without its buffer yet
+proc repairable {entries} {
+    set block [ord::get_db_block]
+    foreach entry $entries {
+        lassign $entry inst net_name iterm
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
+        if {$iterm eq "" && ![dict exists $::kept_size [$inst getName]] && [largest_drive [$inst getMaster]] ne ""} { return 1 }
+        if {$iterm eq ""} {
+            set name "[$inst getName]_drive"
+        } else {
+            set name "[$inst getName]_[string map {[ _ ] _} [[$iterm getMTerm] getName]]drive"
+        }
+        if {[$block findInst $name] eq "NULL"} { return 1 }
+    }
+    return 0
+}
+
 proc repair_drivers {entries} {
     set resized  0
     set buffered 0
@@ -206,7 +225,7 @@ proc repair_drivers {entries} {
         if {[dict exists $handled $net_name]} continue
         dict set handled $net_name 1
         set bigger ""
-        if {$iterm eq ""} { set bigger [largest_drive [$inst getMaster]] }
+        if {$iterm eq "" && ![dict exists $::kept_size [$inst getName]]} { set bigger [largest_drive [$inst getMaster]] }
         if {$bigger ne ""} {
             $inst swapMaster $bigger
             incr resized
@@ -251,7 +270,12 @@ finish_stage eco_size
 # capacitance; every driver over a limit there gets its largest size or a
 # buffer, setup and hold are repaired as above on the extraction itself, and
 # the changed nets are routed again. Rounds go on until that look finds
-# nothing, and a look after the last round names what is left.
+# nothing or nothing that a size or a driver's buffer can change: in run
+# release-1.3f, round 3 changed no driver, and the loop would have routed
+# the same database again up to round 6. What is left is named; the
+# eco_close stage buffers it at its loads. Each round's database is also
+# kept as eco_size_ROUND.odb, since make deletes its target when it is
+# stopped.
 set margin      0.10
 set round_limit 6
 for {set round 1} {$round <= $round_limit + 1} {incr round} {
@@ -261,12 +285,12 @@ for {set round 1} {$round <= $round_limit + 1} {incr round} {
         utl::info FLW 86 "round $round: no driver over a slew or capacitance limit with [expr {round($margin * 100)}]% more capacitance"
         break
     }
-    if {$round > $round_limit} {
+    if {$round > $round_limit || ![repairable $entries]} {
         foreach entry $entries {
             lassign $entry inst net_name iterm
             set driver [$inst getName]
             if {$iterm ne ""} { append driver /[[$iterm getMTerm] getName] }
-            utl::warn FLW 87 "over a limit with [expr {round($margin * 100)}]% more capacitance after $round_limit rounds: $driver on $net_name"
+            utl::warn FLW 87 "over a limit with [expr {round($margin * 100)}]% more capacitance after [expr {$round - 1}] rounds: $driver on $net_name"
         }
         break
     }
@@ -281,6 +305,7 @@ for {set round 1} {$round <= $round_limit + 1} {incr round} {
     legalize_changed $masters
     reroute eco_size_$round $before
     finish_stage eco_size
+    file copy -force [stage_db eco_size] $build_dir/eco_size_$round.odb
 }
 
 sram_read_figures eco_size
