@@ -81,7 +81,8 @@ $(STAMPS)/global_route: $(STAMPS)/cts flow/global_route.tcl FORCE ; $(stamp)
 $(STAMPS)/detail_route: $(STAMPS)/global_route flow/detail_route.tcl FORCE ; $(stamp)
 $(STAMPS)/eco:          $(STAMPS)/detail_route flow/eco.tcl flow/eco_common.tcl flow/corner_timing.tcl flow/clock_slew.tcl FORCE ; $(stamp)
 $(STAMPS)/eco_size:     $(STAMPS)/eco flow/eco_size.tcl flow/eco_common.tcl flow/corner_timing.tcl FORCE ; $(stamp)
-$(STAMPS)/final:        $(STAMPS)/eco_size flow/final.tcl flow/corner_timing.tcl FORCE ; $(stamp)
+$(STAMPS)/eco_close:    $(STAMPS)/eco_size flow/eco_close.tcl flow/eco_common.tcl flow/corner_timing.tcl flow/clock_slew.tcl FORCE ; $(stamp)
+$(STAMPS)/final:        $(STAMPS)/eco_close flow/final.tcl flow/corner_timing.tcl FORCE ; $(stamp)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -125,7 +126,10 @@ $(BUILD)/eco.odb: $(STAMPS)/eco | $(BUILD)/detail_route.odb
 $(BUILD)/eco_size.odb: $(STAMPS)/eco_size | $(BUILD)/eco.odb
 	$(call stage,eco_size)
 
-$(FINAL)/$(DESIGN).odb: $(STAMPS)/final | $(BUILD)/eco_size.odb
+$(BUILD)/eco_close.odb: $(STAMPS)/eco_close | $(BUILD)/eco_size.odb
+	$(call stage,eco_close)
+
+$(FINAL)/$(DESIGN).odb: $(STAMPS)/final | $(BUILD)/eco_close.odb
 	$(call stage,final)
 
 place: $(BUILD)/placed.odb reports

@@ -155,6 +155,28 @@ proc legalize_changed {masters} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
+# A point outside the macro INST's halo, 12 um in front of the edge nearest
+# to its pin ITERM
+proc outside_pin {inst iterm} {
+    set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach  [expr {round(12.0 * $dbu)}]
+    set box    [$inst getBBox]
+    set pin    [$iterm getBBox]
+    set x      [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y      [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gaps   [dict create \
+        bottom [expr {$y - [$box yMin]}] top   [expr {[$box yMax] - $y}] \
+        left   [expr {$x - [$box xMin]}] right [expr {[$box xMax] - $x}]]
+    set edge   [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    switch $edge {
+        bottom { set y [expr {[$box yMin] - $reach}] }
+        top    { set y [expr {[$box yMax] + $reach}] }
+        left   { set x [expr {[$box xMin] - $reach}] }
+        right  { set x [expr {[$box xMax] + $reach}] }
+    }
+    return [list $x $y]
+}
+
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------

@@ -91,25 +91,7 @@ proc violating_drivers {} {
 # macro's halo, in front of the pin's own edge, so that the pin drives only
 # the stub across the halo: bank 3's A_DOUT[59] and A_DOUT[9] drove 72.66 and
 # 70.63 fF of routed wire against the macro's 64 fF limit (run release-1.0).
-proc outside_pin {inst iterm} {
-    set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
-    set reach  [expr {round(12.0 * $dbu)}]
-    set box    [$inst getBBox]
-    set pin    [$iterm getBBox]
-    set x      [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y      [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set gaps   [dict create \
-        bottom [expr {$y - [$box yMin]}] top   [expr {[$box yMax] - $y}] \
-        left   [expr {$x - [$box xMin]}] right [expr {[$box xMax] - $x}]]
-    set edge   [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
-    switch $edge {
-        bottom { set y [expr {[$box yMin] - $reach}] }
-        top    { set y [expr {[$box yMax] + $reach}] }
-        left   { set x [expr {[$box xMin] - $reach}] }
-        right  { set x [expr {[$box xMax] + $reach}] }
-    }
-    return [list $x $y]
-}
+# outside_pin (eco_common.tcl) gives that place.
 
 proc buffer_at_driver {inst net_name {output ""}} {
     set block  [ord::get_db_block]

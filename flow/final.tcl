@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage eco_size
+load_stage eco_close
 connect_supplies
 
 # The repair stages name a new net after its new cell, which Verilog
@@ -32,11 +32,11 @@ if {![design_is_routed]} { utl::error FLW 60 "nets without a detailed route" }
 # Closing timing
 # ------------------------------------------------------------------------------
 
-# Every mode on the closing extraction of eco_size, whose database differs
+# Every mode on the closing extraction of eco_close, whose database differs
 # from this one only in net names. Each corner runs in an openroad session
 # of its own: with both corners loaded, eco_size read a hold miss of -0.632
 # ns at llr_data[0] that sign-off, one corner at a time, read at +6.127 ns.
-set timing_command [list env DB=[stage_db eco_size] SPEF=$build_dir/eco_size/repaired.spef STAGE=final \
+set timing_command [list env DB=[stage_db eco_close] SPEF=$build_dir/eco_close/repaired.spef STAGE=final \
     "MODES=func shift capture bist" openroad -no_init -exit -threads [ord::thread_count] \
     $project_dir/flow/corner_timing.tcl]
 set timing_failed [catch {exec {*}$timing_command 2>@1} timing]

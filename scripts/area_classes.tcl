@@ -8,8 +8,9 @@ set report      [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : ""}]
 
 set stages {
     floorplan scan_swap grid global_place scan_stitch repair placed
-    cts global_route detail_route eco eco_size
+    cts global_route detail_route eco eco_size eco_close
 }
+set last_stage [lindex $stages end]
 
 # ------------------------------------------------------------------------------
 # Classes
@@ -34,6 +35,8 @@ set classes {
     hold_eco          "hold buffers, eco"
     eco_size          "eco_size buffers and resizing"
     hold_eco_size     "hold buffers, eco_size"
+    eco_close         "eco_close buffers"
+    hold_eco_close    "hold buffers, eco_close"
     antenna           "antenna diodes"
 }
 foreach {class text} $classes {
@@ -51,6 +54,7 @@ set inserted(cts)          cts_repair
 set inserted(global_route) route_repair
 set inserted(eco)          eco
 set inserted(eco_size)     eco_size
+set inserted(eco_close)    eco_close
 
 set resized_logic(repair)       resize_repair
 set resized_logic(placed)       resize_placed
@@ -58,11 +62,13 @@ set resized_logic(cts)          resize_cts
 set resized_logic(global_route) resize_route
 set resized_logic(eco)          eco
 set resized_logic(eco_size)     eco_size
+set resized_logic(eco_close)    eco_close
 
 set hold(cts)          hold_cts
 set hold(global_route) hold_route
 set hold(eco)          hold_eco
 set hold(eco_size)     hold_eco_size
+set hold(eco_close)    hold_eco_close
 
 # ------------------------------------------------------------------------------
 # Stage databases
@@ -99,7 +105,7 @@ foreach stage $stages {
     set stage_cells($stage) $cells
 
     # The total is counted as the layout measurement counts it
-    if {$stage eq "eco_size"} {
+    if {$stage eq $last_stage} {
         set dbu [$block getDbUnitsPerMicron]
         foreach inst [$block getInsts] {
             if {![is_standard_cell $inst] || ![$inst isPlaced]} continue
@@ -131,7 +137,7 @@ proc inserted_class {stage name master} {
     if {$stage eq "floorplan"} { return logic }
     if {[string match scan_lockup_* $name] && [regexp {^sg13g2_(dllrq|dlygate)} $master]} { return lockup }
     if {![repair_cell $name $master]} { return "" }
-    if {[regexp {^clkbuf_|_split_[0-9]+$|_sharpen$} $name]} { return clock_tree }
+    if {[regexp {^clkbuf_|_split_[0-9]+$|_sharpen$|_clock$} $name]} { return clock_tree }
 
     # The tree's inverter copies take the name of the inverter they replace
     if {$stage eq "cts" && [string match sg13g2_inv_* $master] && [regexp {^(.+)_[0-9]+$} $name -> original]} {
@@ -157,7 +163,7 @@ set unclassified {}
 set clock_cells [dict create]
 set last [expr {[llength $stages] - 1}]
 
-dict for {name cell} $stage_cells(eco_size) {
+dict for {name cell} $stage_cells($last_stage) {
     # A name that leaves and comes back is a new cell at its last arrival
     set first $last
     while {$first > 0 && [dict exists $stage_cells([lindex $stages [expr {$first - 1}]]) $name]} {
@@ -200,11 +206,11 @@ if {[llength $unclassified]} {
 set sum 0
 foreach {class text} $classes { incr sum $class_area($class) }
 if {$sum != $total} {
-    utl::error FLW 122 [format "classes sum to %.3f um2, the placed cells of eco_size.odb to %.3f um2" \
+    utl::error FLW 122 [format "classes sum to %.3f um2, the placed cells of $last_stage.odb to %.3f um2" \
         [expr {$sum / double($dbu * $dbu)}] [expr {$total / double($dbu * $dbu)}]]
 }
-if {$placed != [dict size $stage_cells(eco_size)]} {
-    utl::error FLW 123 "[expr {[dict size $stage_cells(eco_size)] - $placed}] standard cells of eco_size.odb are not placed"
+if {$placed != [dict size $stage_cells($last_stage)]} {
+    utl::error FLW 123 "[expr {[dict size $stage_cells($last_stage)] - $placed}] standard cells of $last_stage.odb are not placed"
 }
 
 # ------------------------------------------------------------------------------
@@ -213,7 +219,7 @@ if {$placed != [dict size $stage_cells(eco_size)]} {
 
 proc um2 {area} { return [expr {$area / double($::dbu * $::dbu)}] }
 
-set lines [list "Standard-cell area of $build_dir/eco_size.odb by origin" ""]
+set lines [list "Standard-cell area of $build_dir/$last_stage.odb by origin" ""]
 lappend lines [format "%-18s  %-50s  %10s  %6s  %7s  %7s" class description um2 cells resized percent]
 foreach {class text} $classes {
     lappend lines [format "%-18s  %-50s  %10.0f  %6d  %7d  %7.2f" $class $text [um2 $class_area($class)] \
