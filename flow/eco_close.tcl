@@ -107,14 +107,21 @@ set limit_entries [limit_pins 0.10]
 # that a later legalisation took far from its leaf needs a buffer of its
 # own: bank 3's sram_din[49] saw 388 ps, 166 um from the other sinks of its
 # net (run release-1.3f).
-# Only the pins of registers, latches, clock gates and SRAMs count; the
-# tree's own buffers and inverters are left to it.
+# Only the clock pins of registers, latches and clock gates count, as in
+# sign-off's count of 9,946 pins (run release-1.3f); the tree's own
+# buffers, the SRAMs and the held clock mux net are left as they are.
 set slow_sinks {}
 foreach pin [lsort [array names typical_slew]] {
     if {$typical_slew($pin) <= 0.135} continue
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set split [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
     if {$inst eq "NULL"} { utl::error FLW 145 "no instance for clock pin $pin" }
-    if {[regexp {^sg13g2_(buf|inv|mux|dly)} [[$inst getMaster] getName]]} continue
+    if {[string range $pin [expr {$split + 1}] end] ni {CLK GATE GATE_N}} continue
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net isDoNotTouch]} {
+        utl::warn FLW 107 "clock pin $pin is over 0.135 ns on the held net [$net getName] and is left"
+        continue
+    }
     lappend slow_sinks $pin
 }
 
