@@ -169,6 +169,15 @@ proc into_core {location} {
     return [list $x $y]
 }
 
+# A pin's name as a name for a new cell and net: anything but a letter, a
+# digit or an underscore becomes an underscore. With the escaped brackets
+# and the dollar sign of a register's name kept, the extraction wrote a
+# name that OpenSTA could not read back (STA-1670).
+proc plain_name {name} {
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    return $name
+}
+
 proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     return [list $x $y]
@@ -206,7 +215,7 @@ dict for {name entry} $limit_entries {
     lassign $entry iterm check
     set inst  [$iterm getInst]
     set net   [$iterm getNet]
-    set label [string map {[ _ ] _ / _} "[$inst getName]_[[$iterm getMTerm] getName]"]
+    set label [plain_name "[$inst getName]_[[$iterm getMTerm] getName]"]
     if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
         utl::warn FLW 142 "$name is over its $check limit on a held or clock net and is left"
         continue
@@ -247,7 +256,7 @@ foreach pin $slow_sinks {
     if {$driver eq ""} { utl::error FLW 146 "clock pin $pin has no driver" }
     lassign [pin_xy $driver] x1 y1
     lassign [pin_xy $iterm] x2 y2
-    set label [string map {[ _ ] _ / _} $pin]
+    set label [plain_name $pin]
     if {![buffer_loads [list $iterm] sg13g2_buf_2 "${label}_clock" [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]]} {
         utl::warn FLW 147 "clock pin $pin is over 0.135 ns behind its own buffer"
         continue
