@@ -18,10 +18,10 @@ ports, registers and protocols are given in the interface specification, and
 the design in the specification. These notes cover what the board and the
 test floor need.
 
-The figures in these notes come from release 1.2 (run release-1.2): its
-final database, its hand-off views, its whole sign-off run and the
-project's checks on the same database. Each figure names its run. The
-design is not signed off (section 9).
+The figures in these notes come from release 1.3's layout (run
+eco-close-1): its final database, its hand-off views, its whole sign-off
+run and the project's checks on the same database. Each figure names its
+run. The design is not signed off (section 9).
 
 
 2. Hand-off Views
@@ -208,19 +208,19 @@ core supply pad must be bonded for the drop figures of section 3.5 to hold.
 ---------
 
 Power at full rate comes from the power check of the whole sign-off run of
-release 1.2. It uses the
+eco-close-1. It uses the
 activity of the bench's sustained workload on the final netlist, which
 runs at full rate, in the func mode at the typical corner. The activity comes from a run without cell delays, so glitch power
 is left out. The figures are listed below.
 
 =======================================  ===========
-Figure (release-1.2, typical corner)     Power (mW)
+Figure (eco-close-1, typical corner)     Power (mW)
 =======================================  ===========
-Total at full rate                       144.32
-Clock network                            56.16
-Registers                                59.96
-Combinational logic                      22.83
-SRAMs                                    1.15
+Total at full rate                       121.86
+Clock network                            33.71
+Registers                                59.64
+Combinational logic                      23.15
+SRAMs                                    1.14
 Pad cells                                4.22
 Leakage, included above                  0.02
 =======================================  ===========
@@ -230,7 +230,7 @@ banks in detection (specification, section 9.3), and the difference has not
 been explained.
 
 The BIST tests two SRAMs at a time, and its power is an estimate of
-``make measure`` on the final database of release 1.2. It sets the engine, the
+``make measure`` on the final database of eco-close-1. It sets the engine, the
 collars, the active wrappers and the divider to 0.5 toggles per core cycle,
 takes the access energy of the active SRAMs from the kit's typical Liberty
 views, and holds every other register and input still with the clocks
@@ -238,10 +238,10 @@ running. The estimates are listed below. No power run of a simulated BIST
 has been made.
 
 =======================================  ===========
-Group (release-1.2, estimate, typical)   Core (mW)
+Group (eco-close-1, estimate, typical)   Core (mW)
 =======================================  ===========
-Sample store and reorder memory          116.86
-Any pair of reference banks              125.80
+Sample store and reorder memory          93.55
+Any pair of reference banks              102.49
 =======================================  ===========
 
 The pads' own share of 2.69 mW is left out of the BIST figures. The current
@@ -251,25 +251,25 @@ neither is an order between the core and IO supplies.
 3.5 Static drop
 ---------------
 
-The grid is sized for 1.25 times the full-rate power, 180.38 mW, at a static
-drop of 2% per rail. Both analyses below take the supply pads as ideal
+The grid is sized for 180.38 mW, 1.25 times the full-rate power of release
+1.2, at a static drop of 2% per rail. Both analyses below take the supply pads as ideal
 sources on their TopMetal2 pins and leave out the pads' own current. IOVDD
 and IOVSS feed no core cell and are not analysed. The drops are listed below.
 
 ==================================  ===========  ===========  ======  ==========
 Case                                Drop (mV)    Drop (%)     Limit   Run
 ==================================  ===========  ===========  ======  ==========
-VDD at full rate (144.32 mW)        10.7         0.888        1.6%    release-1.2
-VSS at full rate (144.32 mW)        9.08         0.757        1.6%    release-1.2
-VDD at BIST, banks 6 and 7          14.56        1.213        2.0%    release-1.2,
-(125.80 mW)                                                           estimate
-VSS at BIST, banks 4 and 5          14.24        1.187        2.0%    release-1.2,
-(125.80 mW)                                                           estimate
+VDD at full rate (121.86 mW)        9.04         0.754        1.6%    eco-close-1
+VSS at full rate (121.86 mW)        7.40         0.617        1.6%    eco-close-1
+VDD at BIST, banks 4 and 5          9.57         0.797        2.0%    eco-close-1,
+(102.49 mW)                                                           estimate
+VSS at BIST, banks 4 and 5          9.48         0.790        2.0%    eco-close-1,
+(102.49 mW)                                                           estimate
 ==================================  ===========  ===========  ======  ==========
 
 The limit of 1.6% at full rate is the 2% limit scaled to the workload power,
 because static drop scales with current. Scaled up by 1.25 the VDD figure of
-release-1.2 is 1.11%. The BIST figures come from the project's own estimate,
+eco-close-1 is 0.94%. The BIST figures come from the project's own estimate,
 not from the sign-off command.
 
 
@@ -526,10 +526,9 @@ faces the notch itself.
 9. Known Limitations
 ====================
 
-The design is not signed off. The whole sign-off run of the release 1.2
-database with the current pending list (run signoff-6) gave SIGNOFF OPEN:
-28 checks passed, and routing stays open on the tool row of its pending
-list.
+The design is not signed off. The whole sign-off run of the eco-close-1
+database gave SIGNOFF OPEN: every other check passed, and routing stays
+open on the tool row of its pending list.
 The items that an integrator or a test engineer must know are listed
 below.
 
@@ -542,34 +541,31 @@ below.
      - Run
      - Effect
    * - Timing
-     - Setup met in every mode and corner: worst +0.0151 ns in the
-       func and bist modes at the slow corner, +0.2181 ns in shift
-       and capture. Hold met: worst +0.0520 ns at the fast corner. Clock
-       slew met at every clock pin
-     - release-1.2
+     - Setup met in every mode and corner: worst +0.0677 ns in the
+       func and bist modes at the slow corner, +1.8398 ns in shift
+       and capture. Hold met: worst +0.0527 ns at the fast corner in
+       every mode. Clock slew met at every clock pin, at most 131.24 ps
+     - eco-close-1
      - 133 MHz holds at 1.08 V and 125 C with little margin on the path
-       from bank 3's SRAM to its read register
+       into bank 2's read register
    * - Slew and capacitance
      - Every slew, capacitance and fanout item passes in every mode and
-       corner. Some SRAM outputs drive close to their 64 fF limit: bank
-       5's ``A_DOUT[5]`` read 58.6 fF in the flow's extraction
-     - release-1.2
+       corner. The SRAM outputs drive at most 9.31 fF of their 64 fF limit
+     - eco-close-1
      - None at the analysed corners
    * - Routing layers
      - The 40 signal ports on the bond pads' TopMetal2 are counted by the
        sign-off command as nets above Metal5
-     - release-1.2
+     - eco-close-1
      - A fault of the check. No signal wire lies above Metal5, and the LEF
        pins are the bond pad openings
-   * - Scan capture check
-     - A capture pattern without a BIST run before it leaves 126
-       of the 1,242 captured bits of chain 0 unknown, against at most a
-       tenth. No bit differs from the reference
-     - release-1.2, ``make netlist-sim``
-     - The check fails and stays listed. After a BIST run every SRAM word
-       is known, and the same pattern leaves no bits unknown
-       in 9,932, so the tester runs the BIST before the first capture
-       pattern and masks what the simulation still leaves unknown
+   * - Scan capture
+     - A capture pattern without a BIST run before it leaves 64, 16 and
+       64 of the captured bits of chains 0, 2 and 5 unknown, within a
+       tenth; no bit differs from the reference. After a BIST run 3 bits
+       of chain 5 stay unknown
+     - eco-close-1, ``make netlist-sim``
+     - The tester masks the bits that the simulation leaves unknown
    * - Scan fault coverage
      - Not known. No patterns beyond the flush, random shift and one
        capture pattern are generated
@@ -580,21 +576,20 @@ below.
      - Constraints
      - A heavier TDO net needs a board buffer (section 4.3)
    * - Utilization
-     - 59.1% of the reachable core (1,302,785 of 2,204,002 um2) against 53%. The
-       locked die area cannot give 53%, which needs a core of about 2,046
-       um and a die of about 2,756 um (specification, section 10.5)
-     - release-1.2, ``make measure``
-     - Less room for later ECO cells than planned
+     - 50.9% of the reachable core (1,249,396 of 2,455,153 um2), against
+       at most 53%
+     - eco-close-1, ``make measure``
+     - Room for later ECO cells as planned
    * - Cell count
-     - About 32,000 at the first estimate. 120,204 after synthesis, of
-       which 61,771 ABC buffers that the floorplan stage removes, leaving
-       58,433
-     - release-1.2, ``make unit-cells``
+     - About 32,000 at the first estimate. 121,460 after synthesis, of
+       which about 62,000 ABC buffers that the floorplan stage removes;
+       74,041 placed standard cells in the final layout
+     - eco-close-1
      - Sizes and power from the first estimate are superseded by the
        measured figures of this note
    * - BIST power and drop
      - Estimates only (section 3.4)
-     - release-1.2, ``make measure``
+     - eco-close-1, ``make measure``
      - No power run of a simulated BIST exists
    * - Supplies
      - No order between the core and IO supplies is analysed, and the IO

@@ -40,18 +40,19 @@ specification applies to that one level.
 
 The units of the core are listed below, with the estimates at LANES = 4 and
 the standard cells that ``make unit-cells`` counts in the synthesized netlist
-of the release build (run release-1.2; runs route-5, release-1.0 and
-release-1.1 gave the same 120,204 cells from the same RTL). Synthesis flattens the core and keeps the
+of the release 1.3 layout (run eco-close-1, whose netlist is that of run
+release-1.3f; release 1.2 gave 120,204 cells from the RTL before the
+repairs). Synthesis flattens the core and keeps the
 instance path only in the names of registers, macros and instantiated cells.
 Every other cell is counted with the unit whose registers or macros it
 drives, and where it drives several, with the unit that drives it. The wave
 table has no registers of its own, and its figure is the logic of each
 correlator that depends only on the group counter, the sample phase and the
-index bit. Of the 120,204 standard cells, 61,771 are buffers that ABC inserts
+index bit. Of the 121,418 standard cells, 62,378 are buffers that ABC inserts
 for its own wire model and that the floorplan stage removes. Inverters stay
 in the count, because the netlist does not tell those that synthesis added
-from those of the logic. The remaining 58,433 cells lie 69% above the
-estimate. The forward search and backward pass hold 20,900 of the 23,800
+from those of the logic. The remaining 59,040 cells lie 71% above the
+estimate. The forward search and backward pass hold 21,500 of the 24,400
 cells above it, and their metric multipliers and reference rotations make up
 about half of each unit.
 
@@ -68,88 +69,88 @@ about half of each unit.
      - Captures the sample bus on the falling edge of ``div_clk``, pairs
        samples and hands each pair to the forward pass
      - 400
-     - 564
-     - 279
+     - 622
+     - 297
    * - ``cpmd_clock_gen``
      - Divider, test clock multiplexer and forwarded clocks
      - 100
-     - 120
-     - 37
+     - 124
+     - 38
    * - ``cpmd_wave_table`` (2)
      - Waveform ROM with LANES reads per cycle, one inside each correlator
      - 2,400
-     - 3,493
-     - 1,123
+     - 3,551
+     - 1,148
    * - ``cpmd_correlator`` (2)
      - LANES complex multiply and accumulate lanes, the partial-sum delay
        line and a local register of the period start, one for each pass
      - 10,800
-     - 21,652
-     - 11,865
+     - 21,693
+     - 11,917
    * - ``cpmd_forward_search``
      - Metric multipliers, compare and select, reference update, 16 reference
        and metric registers
      - 7,500
-     - 38,706
-     - 17,900
+     - 39,664
+     - 18,177
    * - ``cpmd_backward_pass``
      - Metric multipliers on stored references, backward recursion, LLR
        maxima for d0, a1 and a2, one scaling and saturation stage shared by
        the three pairs
      - 6,000
-     - 34,604
-     - 16,489
+     - 35,300
+     - 16,846
    * - ``cpmd_window_ctrl``
      - Free-running symbol timer, window and slot counters, occupancy
        flags and the old flags carried to the output, stored index bits and
        configuration copies per window half
      - 900
-     - 5,682
-     - 3,009
+     - 5,271
+     - 2,938
    * - ``cpmd_ref_bank`` (8), ``cpmd_pair_port`` (4)
      - Wrapper of one 256x64 SRAM with word assembly, falling-edge input
        registers, output register, selected read word and BIST collar, and
        the bus registers of each bank pair
      - 3,500
-     - 10,995
-     - 5,549
+     - 10,931
+     - 5,494
    * - ``cpmd_sample_store``, ``cpmd_llr_reorder``
      - Wrappers of the 256x32 and 256x16 SRAMs and the LLR output registers
      - 600
-     - 1,356
-     - 680
+     - 1,360
+     - 709
    * - ``cpmd_llr_settle``
      - Choice of each symbol's LLR pair (section 2.9), the pairs held for
        later writes, and the deferred words of the top slots of a window
      - 600
-     - 841
-     - 409
+     - 824
+     - 390
    * - ``cpmd_ring``
      - Register ring on ``ring_clk`` and its crossings into the core
      - 600
-     - 1,054
-     - 532
+     - 934
+     - 525
    * - ``cpmd_tap``, ``cpmd_bist``
      - IEEE 1149.1 TAP and March C- engine for all ten SRAMs
      - 1,200
-     - 924
-     - 462
+     - 929
+     - 458
    * - ``cpmd_core`` glue
      - Logic shared by several units, the detector enable register and the
        scan-out ties
      -
-     - 150
-     - 77
+     - 160
+     - 81
    * - ``cpmd_chip`` glue
      - Cells between the pads and several units of the core
      -
-     - 63
+     - 55
      - 22
    * - Total
      -
      - 34,600
-     - 120,204
-     - 58,433
+     - 121,418
+     - 59,040
 
 The number of correlator lanes per pass, LANES, sets the size. The RTL, the
 reference model and the testbench accept every value from 3 to 6, and the
@@ -1204,10 +1205,10 @@ Figure                                      Estimate     Measured
 ==========================================  ===========  ================
 Run length (cycles), chip bench             26,000       25,611
 Run length (cycles), final netlist                       25,960
-Power of the heaviest group (mW), core                   125.80, estimate
+Power of the heaviest group (mW), core                   102.49, estimate
 ==========================================  ===========  ================
 
-The measured figures come from run release-1.2; the heaviest group is any
+The measured figures come from run eco-close-1; the heaviest group is any
 pair of reference banks.
 
 The power of the heaviest group must stay below 1.25 times the workload power
@@ -1449,7 +1450,9 @@ is expected. The formula above then gives 2,040 um. The flow sets 2,046 um,
 the side that the whole cell area of release 1.2 needs, which leaves the
 recovery as margin. The die of 2,756 um stays within the locked die area of
 7,680,000 um2. On the placed database of run place-6 the reachable core is
-2,455,153 um2, so 53% holds at most 1,301,231 um2 of cells.
+2,455,153 um2, so 53% holds at most 1,301,231 um2 of cells. The final
+layout of release 1.3 holds 1,249,396 um2 of cells in that core
+(``make measure``, run eco-close-1): 50.9%.
 
 10.6 Power grid
 ---------------
@@ -1470,13 +1473,13 @@ it.
 =======================================  ===========  ===========
 Figure                                   Limit        Measured
 =======================================  ===========  ===========
-Static drop on VDD at workload power     1.6%         0.888%
-Static drop on VSS at workload power     1.6%         0.757%
-Workload power (mW)                                   144.32
+Static drop on VDD at workload power     1.6%         0.754%
+Static drop on VSS at workload power     1.6%         0.617%
+Workload power (mW)                                   121.86
 =======================================  ===========  ===========
 
 The measured figures are those of the power and drop checks of the whole
-sign-off run of release 1.2, run release-1.2 (typical corner, func mode, the bench's
+sign-off run of release 1.3's layout, run eco-close-1 (typical corner, func mode, the bench's
 sustained workload on the final netlist, supply pads as ideal sources).
 
 

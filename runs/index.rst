@@ -361,6 +361,33 @@ session with both corners loaded, the row says so.
      - 0 violations, 0 antenna nets
      - not read
      - ``release_1_3.rst``
+   * - eco-close-1
+     - the eco_close stage at 883a90b by hand on a copy of release-1.3f's eco_size round-1 database, 3 threads (six new cells renamed by ``flow/eco_close_rename.tcl`` before its closing extraction); final, GDS and hand-off by the Makefile's commands; whole sign-off with ``--record`` SIGNOFF OPEN (routing tool item)
+     - +0.067688 (sign-off, func and bist)
+     - 0.000 (sign-off)
+     - +0.052724 fast, every mode (sign-off)
+     - not run
+     - DRC and LVS pass (sign-off)
+     - 1,249,396 (area by class); UTILCELL
+     - ``release_1_3.rst``
+   * - release-1.3h
+     - eco_size at d855985 with 4 threads on a copy of release-1.3f's eco database; stopped by hand in round 3
+     - -0.0194 after round 1, -0.0338 after round 2 (flow's extraction)
+     - -0.034 (flow)
+     - +0.0529 fast (flow)
+     - not run
+     - 0 violations after each round
+     - not read
+     - ``release_1_3.rst``
+   * - release-1.3i
+     - one make from a clean checkout of 01fa5cd to the detailed route, then at 883a90b on to eco_size, ``THREADS=8``; not ended at this record
+     - -0.5739 after the eco stage; -2.2956 after eco_size's first reroute (flow's extraction)
+     - -32.449 after the eco stage (flow)
+     - +0.0562 fast after eco_size's first reroute (flow)
+     - not read
+     - 0 violations after each reroute
+     - not read
+     - ``release_1_3.rst``
    * - release-1.3g
      - the same as release-1.3f with ``THREADS=6``; stopped by hand in the detailed route
      - +0.178 after the tree; +0.083 at global route
@@ -380,7 +407,7 @@ first one with a verdict and a line in ``signoff.csv`` (run signoff-2).
 ``signoff_3.rst`` records the whole run after the repair stages (run
 signoff-3), and ``signoff_4.rst`` the one on the final repaired chip (run
 signoff-4). ``signoff.csv`` holds the figures that ``--record`` wrote in
-the latest whole run, that of signoff-6 on the release-1.2 database. ``logic_1.rst`` and ``logic_2.rst`` record sign-off's
+the latest whole run, that of run eco-close-1. ``logic_1.rst`` and ``logic_2.rst`` record sign-off's
 netlist checks run ahead of the route on the clock tree databases (runs
 logic-1 and logic-2). ``early_1.rst`` records the early sign-off on the
 placed design (run early-1), ``function_1.rst`` the sign-off function checks
@@ -410,7 +437,10 @@ receivers on a tree database and its repair in the flow's view (run
 capture-hold-1). ``release_1_3.rst`` records the makes of release 1.3 (runs release-1.3a,
 release-1.3 and release-1.3b to release-1.3g, of which release-1.3f
 reached a final database and a whole sign-off), the setup repair tried on
-a copy of its eco_size database (run eco-setup-1), the antenna check of
+a copy of its eco_size database (run eco-setup-1), the eco_close stage on
+that copy and its whole sign-off (run eco-close-1), eco_size again on a
+copy of release-1.3f's eco database (run release-1.3h), the clean make of
+this flow (run release-1.3i, not ended), the antenna check of
 the SRAM inputs (runs antenna-1 and antenna-2), the global route with Metal3 at 30%
 (run grt-1) and the clock tree skew on the routed layout (runs skew-1 to
 skew-3).

@@ -11,18 +11,17 @@ as one flat level, `cpmd_chip`, with ten SRAMs and a ring of 58 pads.
 
 ![routed chip](runs/layout_routed.png)
 
-The picture shows the final database of run release-1.3f
-(`runs/release_1_3.rst`, sections 8.5 to 8.8). That is the first complete
-layout of the repaired RTL at the outline of the second freeze. It was
-built by `make THREADS=8 signoff` in one build folder. The make started
-from a clean checkout of commit c6f634f and went on at commits 601296c
-and 2fce0de. Its eco_size stage was stopped by hand after its third
-round. Make deleted that stage's database on the signal, so the build
-went on from a copy of the round-1 database. The design is **not signed
-off**: only the sign-off command's verdict SIGNOFF PASS counts, and the
-whole sign-off of that database gave SIGNOFF FAIL: 25 checks pass, slack,
-clocks and electrical fail, and routing is open on a tool item (record
-section 8.8).
+The picture shows the final database of run eco-close-1
+(`runs/release_1_3.rst`, sections 8.10 to 8.12). That layout is release
+1.3's: the repaired RTL at the outline of the second freeze. Run
+release-1.3f built it with `make THREADS=8 signoff` up to the first
+round of its eco_size stage. Run eco-close-1 then ran the new eco_close
+stage on a copy of that round's database, and the final stage, the GDS,
+the hand-off views and the sign-off after it. Its whole sign-off with
+`--record` gave **SIGNOFF OPEN**: every check passes but the routing
+check's top-layer item, a tool item in `signoff/pending`, so the design
+is not signed off (only SIGNOFF PASS counts). The build is not one clean
+make (see Open below).
 
 **RTL.** The RTL was frozen again at commit b36476d. Two repairs have
 changed it since, at commit 6de2378, each listed with its reason in
@@ -38,57 +37,66 @@ before them (20 errors) and passes after (run function-4).
 **Layout at this commit.** Release 1.3 is the first build with the
 outline of the second freeze (core 2,046 um, die 2,756 um). It is also the
 first with the RTL repairs and with the hold of the `ring_clk` and `tck`
-crossings repaired in the flow.
+crossings repaired in the flow. This commit's flow adds the eco_close
+stage after eco_size: buffers at the drivers of slow nets on paths short
+of setup, in front of pins over a slew or capacitance limit that sizing
+left, and halfway to clock pins over 0.135 ns. The eco stages also take
+back a resize that legalisation moves more than 50 um, eco_size stops
+when no driver can change, and the eco stage repairs design rules only on
+the placement estimate. The layout below took only the eco_close stage
+from this flow: its eco and eco_size stages are release-1.3f's, from
+before these changes.
 
-Run release-1.3f reached a final database, a GDS, the hand-off views and
-a whole sign-off:
+Run eco-close-1 on release-1.3f's layout:
 
-- Sign-off fails on four items:
-  - setup in func and bist, -0.273 ns at bank 5's BIST collar;
-  - the clock slew of one register, 388 ps against 150 ps;
-  - slew at two SRAM data inputs and at the `test_mode` pad;
-  - the capacitance of one register output.
-- Routing stays open on its tool item.
-- Every hold check passes, capture mode and its 13 `ring_clk` and `tck`
-  receivers included.
+- Sign-off passes every check but the routing tool item: setup
+  +0.0677 ns, hold +0.0527 ns in every mode (capture and its 13
+  `ring_clk` and `tck` receivers included), clock pin slew at most
+  131.24 ps, no slew or capacitance pin over its limit, DRC, LVS,
+  antenna, power and drop.
 - Every netlist simulation passes.
+- The clk tree still misses the skew target of specification 11.1.
 
-The figures below are release-1.3f's unless another run is named.
-Its RTL and flow are those of commit 2fce0de. This commit adds
-`flow/eco_setup.tcl`, which is not yet a stage of the make. Run by hand
-on a copy of the round-1 database (run eco-setup-1), it met setup in the
-flow's view. Function figures come from run function-4 (RTL of commit
-6de2378, bench of e787504).
+The figures below are eco-close-1's unless another run is named. Its
+stages after eco_size ran at commit 883a90b (eco_close, with its six new
+cells renamed by `flow/eco_close_rename.tcl` at that commit before its
+closing extraction, since the stage's names could not be read back; from
+commit a1177bd the stage names them so itself, and the script stays
+outside the make and CI); the stages before it are release-1.3f's (commits c6f634f,
+601296c and 2fce0de). Function figures come from run function-4 (RTL of
+commit 6de2378, bench of e787504).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 32 cycles per symbol | 32 | release-1.3f (sign-off bench workload) |
-| Latency, sample to LLR | at most 400 symbol periods | 263 for a regular pair, 284 at most over all runs | release-1.3f, function-2 |
+| Throughput | 32 cycles per symbol | 32 | eco-close-1 (sign-off bench workload) |
+| Latency, sample to LLR | at most 400 symbol periods | 263 for a regular pair, 284 at most over all runs | eco-close-1, function-2 |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass, 98.43% lines, 97.48% branches, 27 of 30 and 19 of 20 | function-4 |
 | LLR quality at the window end | slots 126 and 127 within a factor of two of the interior | 1.04 and 1.11 times the interior's bit error rate at 14 dB (216 times for slot 127 before) | model quality (`runs/model_quality.rst`) |
-| Standard cells (LANES = 4) | about 32,000 (estimate) | 121,460 after synthesis, of which about 62,000 ABC buffers that the floorplan stage removes; per unit in `doc/spec.rst`, section 1 (release 1.2: 58,433 after the removal) | release-1.3f (sign-off figure synth_cells), release-1.2 (`make unit-cells`) |
-| Gate-level bench from random starts | every run passes | 24 of 24 items pass | release-1.3f |
-| Setup, every mode and corner | WNS 0 | **missed**: -0.27306 ns in func and bist at the slow corner (bank 5's `dout[54]` to its BIST collar's `fail`, 1 of 21,212 endpoints); shift and capture +0.2056 ns. On a copy of the same database the eco_setup script reached +0.0679 ns in the flow's view (run eco-setup-1, not signed off) | release-1.3f, eco-setup-1 |
-| Hold, recovery and removal, every mode and corner | WNS 0 | met: worst hold +0.0527 ns at the fast corner in every mode, capture mode and its 13 `ring_clk` and `tck` receivers included | release-1.3f |
-| Slew, capacitance, fanout | within Liberty and the SDC | **missed** in every mode: slew at bank 3's `A_DIN[50]` (0.907 ns against 0.595, slow), bank 2's `A_DIN[46]` (0.646 ns) and `u_pad_test_mode/p2c` (1.46 ns against 1.2); 328 fF against 300 at `u_pair_port_b.bank_wr_data[17]`; fanout met | release-1.3f |
-| Clock pin slew | at most 150 ps | **missed** at one pin: bank 3's `sram_din[49]` at 387.83 ps (typical), a register that the eco_size legalisation retry moved more than 100 um; 9,945 of 9,946 met | release-1.3f |
-| Utilization of the reachable core | at most 53% | met: 50.9% (release 1.2: 59.1%) | release-1.3f (`make measure`) |
+| Standard cells (LANES = 4) | about 32,000 (estimate) | 121,460 after synthesis, of which about 62,000 ABC buffers that the floorplan stage removes; 74,041 placed in the final layout; per unit in `doc/spec.rst`, section 1 | eco-close-1 (sign-off figure synth_cells, area by class), release-1.2 (`make unit-cells`) |
+| Gate-level bench from random starts | every run passes | 24 of 24 items pass | eco-close-1 |
+| Setup, every mode and corner | WNS 0 | met: +0.067688 ns in func and bist at the slow corner (bank 2's `rd_data[1]`); shift and capture +1.8398 ns | eco-close-1 |
+| Hold, recovery and removal, every mode and corner | WNS 0 | met: worst hold +0.052724 ns at the fast corner in every mode, capture mode and its 13 `ring_clk` and `tck` receivers included; recovery +0.10212 ns | eco-close-1 |
+| Slew, capacitance, fanout | within Liberty and the SDC | met in every mode and corner; the output pads' bond side is held to the board's load | eco-close-1 |
+| Clock pin slew | at most 150 ps | met: 131.24 ps at worst (typical), 9,946 pins | eco-close-1 |
+| Utilization of the reachable core | at most 53% | met: 50.9% (1,249,396 of 2,455,153 um2) | eco-close-1 (`make measure`) |
 | Global-route overflow | none | 0 before and after repair | release-1.3f |
-| Antenna, DRC, LVS, power and drop | clean, 1.6% drop | antenna, DRC (kit decks with density; extra rules left out above 10,000 cells) and LVS 28 of 28 pass; power 121.9 mW, static drop 0.754% (VDD) and 0.617% (VSS); BIST drop estimate 0.797% (VDD) | release-1.3f |
-| Routing, grid, placement, macros | clean | all pass but the ports on the bond pads' TopMetal2, a tool item, tried again with signoff 1.6d | release-1.3f |
-| Scan | 8 chains within one flop, lockup at every change of clock or edge, shift and capture through every chain | chains of 1,241 to 1,243 cycles at the pins; flush and random pattern through all 8 chains with 0 bits wrong; capture after the BIST through the TAP with 0 bits wrong and 3 unknown; the plain capture from reset with 0 wrong and at most 64 unknown bits a chain (within 10%) | netlist-sim on release-1.3f |
-| BIST through the TAP | every SRAM passes, a stuck bit fails | all 10 pass in 25,960 core cycles, a stuck bit fails its SRAM alone, IDCODE 0x1C3D0001 and BYPASS read back, no unknown output after reset | netlist-sim on release-1.3f |
-| Hand-off views | read back by their receivers' tools | LEF, GDS, Liberty (sample bus checks included), netlist, SPEF and SDC read back (48 items); worst slack per mode and corner within 0.0427 ns of sign-off's in func and bist (limit 0.15 ns) and within 0.1773 ns in shift and capture (limit 0.8 ns); the bad views fail | release-1.3f |
-| Outline of the second freeze | die area at most 7,680,000 um2 | core 2,046 um, die 2,756 um square (7,595,536 um2) | release-1.3f, specification 10.5 |
-| SRAM read registers at the pins | no A_DOUT net over 32 fF, no buffer | at most 9.31 fF, no buffer; read slack +1.021 to +1.606 ns, write slack +0.396 to +1.626 ns on sign-off's slow parasitics | release-1.3f (`make sram-paths`) |
-| Clock skew | registers within 0.10 ns of the mean, launch at most 0.15 ns after capture (specification 11.1) | missed: 417 of 8,913 registers more than 0.10 ns from the mean (worst 0.262 ns), 31 of 25,711 paths launched more than 0.15 ns after capture (worst 0.248 ns), in `signoff/pending` | release-1.3f (`make clock-skew`) |
+| Antenna, DRC, LVS, power and drop | clean, 1.6% drop | antenna, DRC (kit decks with density; extra rules left out above 10,000 cells) and LVS 28 of 28 pass; power 121.9 mW, static drop 0.754% (VDD) and 0.617% (VSS); BIST drop estimate 0.797% (VDD) and 0.790% (VSS) | eco-close-1 |
+| Routing, grid, placement, macros | clean | all pass but the ports on the bond pads' TopMetal2, a tool item, tried again with signoff 1.6d | eco-close-1 |
+| Scan | 8 chains within one flop, lockup at every change of clock or edge, shift and capture through every chain | chains of 1,240 to 1,243 cycles at the pins; flush and random pattern through all 8 chains with 0 of 20,912 bits wrong; the plain capture from reset with 0 wrong and at most 64 unknown bits a chain (within 10%); the capture after the BIST through the TAP with 0 wrong and 3 unknown | netlist-sim on eco-close-1 |
+| BIST through the TAP | every SRAM passes, a stuck bit fails | all 10 pass in 25,960 core cycles, a stuck bit fails its SRAM alone, IDCODE 0x1C3D0001 and BYPASS read back, no unknown output after reset | netlist-sim on eco-close-1 |
+| Hand-off views | read back by their receivers' tools | LEF, GDS, Liberty (sample bus checks included), netlist, SPEF and SDC read back (48 items); worst slack per mode and corner within 0.0481 ns of sign-off's in func and bist (limit 0.15 ns) and within 0.1649 ns in shift and capture (limit 0.8 ns); the bad views fail | eco-close-1 |
+| Outline of the second freeze | die area at most 7,680,000 um2 | core 2,046 um, die 2,756 um square (7,595,536 um2) | eco-close-1, specification 10.5 |
+| SRAM read registers at the pins | no A_DOUT net over 32 fF, no buffer | at most 9.31 fF, no buffer; read slack +1.021 to +1.606 ns, write slack +0.396 to +1.626 ns on sign-off's slow parasitics | eco-close-1 (`make sram-paths`) |
+| Clock skew | registers within 0.10 ns of the mean, launch at most 0.15 ns after capture (specification 11.1) | missed: 411 of 8,913 registers more than 0.10 ns from the mean (worst 0.263 ns), 32 of 25,711 paths launched more than 0.15 ns after capture (worst 0.248 ns), in `signoff/pending` | eco-close-1 (`make clock-skew`) |
 
 ## Releases
 
-Release 1.3 is not released. Its build, run release-1.3f
-(`runs/release_1_3.rst`), reached a final database and a whole sign-off
-at the RTL and flow of commit 2fce0de. Sign-off gave SIGNOFF FAIL on
-setup, clock slew and electrical, and routing is open on its tool item.
+Release 1.3 is not released. Its layout, release-1.3f's to eco_size round
+1 and run eco-close-1's after it (`runs/release_1_3.rst`, sections 8.5 to
+8.12), has a final database, a GDS, hand-off views and a whole sign-off
+that gave SIGNOFF OPEN on the routing tool item alone. It is not one
+clean make, and run release-1.3i, the clean make at this commit's flow,
+has not ended (record section 8.14).
 
 Release 1.2 is the build of run release-1.2 (`runs/release_1_2.rst`): one
 `make THREADS=11 signoff` in a clean checkout of commit e0f54e3, with the
@@ -113,14 +121,15 @@ limit; its sign-off left two SRAM output pins of bank 3 over 64 fF.
 
 ## Status
 
-Layout figures come from run release-1.3f. Its RTL and flow are those of
-commit 2fce0de. The stages up to the global route ran at commit c6f634f,
-the detailed route at 601296c, and everything after at 2fce0de, whose
-later commits change only documents and add `flow/eco_setup.tcl`.
-eco-setup-1 ran that script, as committed here, on a copy of release-1.3f's
-eco_size round-1 database. Function figures come from function-4 (RTL of
-6de2378, bench of e787504). Release 1.2 (commit e0f54e3) is the last
-build of the RTL before the repairs.
+Layout figures come from run eco-close-1, on release-1.3f's layout. The
+stages of release-1.3f up to the global route ran at commit c6f634f, the
+detailed route at 601296c, and eco and eco_size's first round at 2fce0de.
+eco-close-1 ran the eco_close stage at commit 883a90b on a copy of that
+round's database, then the final stage, the GDS, the hand-off views, the
+whole sign-off and the project's checks, each by the command that the
+Makefile gives. Function figures come from function-4 (RTL of 6de2378,
+bench of e787504). Release 1.2 (commit e0f54e3) is the last build of the
+RTL before the repairs.
 
 Closed:
 
@@ -132,14 +141,14 @@ Closed:
 - The four mode constraints, with TDO timed into 9 pF and no hold waiver
   on the `ring_clk` and `tck` receivers.
 - The flow from an empty folder to a routed, filled and sealed GDS at the
-  outline of the second freeze (release-1.3f).
-- From release-1.3f's sign-off:
-  - hold in every mode and corner, capture mode and its 13 receivers
-    included;
-  - DRC, LVS, antenna, grid, power and drop, gate-level simulation,
-    equivalence and crossings.
-- From release-1.3f's own checks:
-  - utilization of 50.9% (`make measure`);
+  outline of the second freeze, with the eco_close stage.
+- From eco-close-1's sign-off (SIGNOFF OPEN, record section 8.12), every
+  check but the routing tool item: slack, clocks, electrical, DRC, LVS,
+  antenna, grid, power and drop, gate-level simulation, equivalence,
+  crossings and the rest; hold in every mode and corner, capture mode and
+  its 13 receivers included.
+- From eco-close-1's own checks:
+  - utilization (`make measure`);
   - every netlist simulation of the test procedure
     (`doc/test_procedure.rst`, `make netlist-sim`);
   - the SRAM read registers at their pins (`make sram-paths`);
@@ -148,41 +157,31 @@ Closed:
 
 Open:
 
-- Sign-off of the repaired RTL. Release-1.3f's sign-off gave SIGNOFF FAIL
-  (record `runs/release_1_3.rst`, section 8.8):
-  - Setup: -0.273 ns in func and bist at bank 5's BIST collar. The
-    collar's compare gates are spread along the bank's 785 um pin edge,
-    and sizing alone cannot close this path. `flow/eco_setup.tcl` buffers
-    such nets at their drivers. In run eco-setup-1 it reached +0.068 ns in
-    the flow's view, but it is not yet a stage of the make, and sign-off
-    has not judged its result.
-  - Clock slew: 387.83 ps at bank 3's `sram_din[49]`.
-  - Slew at bank 3's `A_DIN[50]` and bank 2's `A_DIN[46]`. Each of these
-    pins and the clock pin above belongs to a falling-edge write register
-    of banks 2 and 3. The eco stages' legalisation retry moved several of
-    these registers more than 100 um.
-  - Slew at `u_pad_test_mode/p2c`: 1.46 ns against 1.2 ns. No stage
-    repairs the net behind an input pad.
-  - Capacitance: 328 fF at `u_pair_port_b.bank_wr_data[17]`.
-  - Routing: the ports on the bond pads are counted as nets above Metal5.
-    This is a tool item in `signoff/pending`, tried again with signoff
-    1.6d on release-1.3f. The project's routing_layers check stands in,
-    and it passes on the final database.
-- The build of release-1.3f is not one clean make. It started from a
-  clean checkout and went on at two later commits. Its eco_size stage was
-  stopped by hand in round 4, and the final stages ran from a copy of its
-  round-1 database (record sections 8.7 and 8.8).
+- Sign-off: the routing check counts the 40 signal ports on the bond
+  pads' TopMetal2 as nets above Metal5. This is a tool item in
+  `signoff/pending`, tried again with signoff 1.6d on eco-close-1. The
+  project's routing_layers check (`make check-floorplan-final`) stands
+  in, and it passes on the final database. With it the verdict is
+  SIGNOFF OPEN, not SIGNOFF PASS, so the design is not signed off.
+- The layout is not one clean make. Release-1.3f started from a clean
+  checkout, went on at two later commits, and its eco_size stage was
+  stopped by hand in round 4; eco-close-1 ran the eco_close stage by hand
+  on a copy of the round-1 database, and `flow/eco_close_rename.tcl`
+  renamed six of its cells before the stage's closing extraction (record sections 8.7,
+  8.8 and 8.11). Run release-1.3i, one make from a clean checkout with
+  this commit's flow, had reached the eco_size stage when this commit was
+  made (record section 8.14). Run release-1.3h, eco_size at commit
+  d855985 on a copy of release-1.3f's eco database, was stopped in its
+  round 3 (section 8.13).
 - The clk tree misses the skew target of specification 11.1 on the
-  routed layout (`signoff/pending`). In release-1.3f, 417 of 8,913
-  registers lie more than 0.10 ns from the mean (worst 0.262 ns), and 0.248
-  ns of launch comes after capture.
+  routed layout (`signoff/pending`). In eco-close-1, 411 of 8,913
+  registers lie more than 0.10 ns from the mean (worst 0.263 ns), and
+  0.248 ns of launch comes after capture.
 - Outside sign-off:
   - The global-route estimate lies up to 0.222 ns from the extraction,
     against a target of 0.15 ns (runs est-2 and est-3).
   - Review findings R29 (rows through the notch) and R31 (IO supply pads
     away from the east drivers).
-  - The stricter antenna deck and the area by class were not run on
-    release-1.3f.
 
 Weaknesses:
 
@@ -193,25 +192,28 @@ Weaknesses:
   - `u_tap.u_taken_sync.q` stuck at 1. Reasoning says this one is
     invisible with `tck` at 10 MHz or slower, but that is not proven
     (run function-4).
-- A stricter copy of the kit's antenna deck finds 9 SRAM inputs over the
-  rule on the detailed route of run release-1.3 (run antenna-1). These are
-  `A_BIST_ADDR` bits, at ratios of 200 to 245 against 200. Neither
-  sign-off, OpenROAD nor the kit's deck sees them, and release-1.3f's GDS
-  was not checked for them.
+- A stricter copy of the kit's antenna deck, run on eco-close-1's GDS,
+  marks shapes at 16 places with cumulative ratios of 200.0 to 253.8
+  against 200; four lie above 220 (record section 8.12). They were not
+  traced to their nets. On the detailed route of run release-1.3 the same
+  deck found 9 SRAM inputs, `A_BIST_ADDR` bits, at 200 to 245 (run
+  antenna-1). Neither sign-off, OpenROAD nor the kit's deck sees them.
 - The pair channels are about 77 to 79% full after the tree. Every
-  legalisation of release-1.3f's eco stages fell back to the 500 um
-  retry, and each retry moved new or resized cells more than 100 um
-  (record section 8.7).
-- The eco stage's design-rule repair on the extraction inserts
-  `sg13g2_buf_1` cells for fanout on nets that have no parasitics yet. In
-  release-1.3f this cost the reset tree 2.4 ns, which eco_size then
-  recovered by sizing.
-- The eco_size rounds do not stop when a round changes no driver.
-- A stage stopped by a signal loses its database: make deletes the
-  target.
-- Repair after routing takes hours: eco 45 minutes and eco_size 2.5
-  hours at 8 threads in release-1.3f. That is not the repair of minutes
-  that the flow aims at.
+  legalisation of the eco stages falls back to the 500 um retry. Resized
+  cells that move more than 50 um now get their old size back, but new
+  cells still go far: in eco-close-1 six of its twelve new cells were
+  placed more than 50 um from where they were put, the test_mode buffer
+  more than 100 um; in release-1.3i's eco stage 15 new clock buffers, 14 of
+  them sink buffers, were placed more than 50 um from the sinks' centre.
+- In the eco stages' own timing, a net named like a cell (the clock
+  splits and sink buffers) loses part of its parasitics: OpenSTA reads
+  the extraction's nodes of such a net as pins of the cell
+  (`STA-1652`). The final stage renames those nets, so sign-off and the
+  hand-off are not affected.
+- Repair after routing takes hours: in release-1.3i at 8 threads the eco
+  stage took 47 minutes, and in release-1.3h at 4 threads eco_size's
+  round 2 took 35 minutes. That is not the repair of minutes that the
+  flow aims at.
 
 ## Layout of the repository
 
