@@ -380,10 +380,10 @@ session with both corners loaded, the row says so.
      - not read
      - ``release_1_3.rst``
    * - release-1.3i
-     - one make from a clean checkout of 01fa5cd to the detailed route, then at 883a90b on to eco_size, ``THREADS=8``; not ended at this record
-     - -0.5739 after the eco stage; -2.2956 after eco_size's first reroute (flow's extraction)
+     - one make from a clean checkout of 01fa5cd to the detailed route, then at 883a90b to the end of eco_size, then ``make signoff`` at 3b24d11, ``THREADS=8``; not ended at this record
+     - -0.5739 after the eco stage; -2.6473 after eco_size's round 2 (flow's extraction)
      - -32.449 after the eco stage (flow)
-     - +0.0562 fast after eco_size's first reroute (flow)
+     - +0.0489 fast after eco_size's round 2 (flow)
      - not read
      - 0 violations after each reroute
      - not read

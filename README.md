@@ -169,8 +169,9 @@ Open:
   on a copy of the round-1 database, and `flow/eco_close_rename.tcl`
   renamed six of its cells before the stage's closing extraction (record sections 8.7,
   8.8 and 8.11). Run release-1.3i, one make from a clean checkout with
-  this commit's flow, had reached the eco_size stage when this commit was
-  made (record section 8.14). Run release-1.3h, eco_size at commit
+  this commit's flow, ended eco_size at -2.647 ns of setup in the flow's
+  view and was in its eco_close stage when this commit was made (record
+  section 8.14). Run release-1.3h, eco_size at commit
   d855985 on a copy of release-1.3f's eco database, was stopped in its
   round 3 (section 8.13).
 - The clk tree misses the skew target of specification 11.1 on the
@@ -205,6 +206,11 @@ Weaknesses:
   placed more than 50 um from where they were put, the test_mode buffer
   more than 100 um; in release-1.3i's eco stage 15 new clock buffers, 14 of
   them sink buffers, were placed more than 50 um from the sinks' centre.
+- A buffer that eco_size puts at a driver whose resize was taken back
+  can itself be legalised far from that driver, and nothing takes it
+  back: in release-1.3i two such buffers went more than 50 um, and bank
+  3's collar path fell from -0.720 to -2.647 ns in that round (record
+  section 8.14).
 - In the eco stages' own timing, a net named like a cell (the clock
   splits and sink buffers) loses part of its parasitics: OpenSTA reads
   the extraction's nodes of such a net as pins of the cell
