@@ -194,11 +194,13 @@ Weaknesses:
     invisible with `tck` at 10 MHz or slower, but that is not proven
     (run function-4).
 - A stricter copy of the kit's antenna deck, run on eco-close-1's GDS,
-  marks shapes at 16 places with cumulative ratios of 200.0 to 253.8
-  against 200; four lie above 220 (record section 8.12). They were not
-  traced to their nets. On the detailed route of run release-1.3 the same
-  deck found 9 SRAM inputs, `A_BIST_ADDR` bits, at 200 to 245 (run
-  antenna-1). Neither sign-off, OpenROAD nor the kit's deck sees them.
+  marks 10 input pins with cumulative ratios of 200.0 to 253.8 against
+  200; four lie above 220, all at SRAM address inputs (bank 5's
+  `A_ADDR[6]` at 253.8, bank 1's `A_ADDR[1]` at 240.4, and `A_BIST_ADDR[3]`
+  of banks 4 and 2), named from the nearest pin (record section 8.12). On
+  the detailed route of run release-1.3 the same deck found 9 SRAM inputs,
+  `A_BIST_ADDR` bits, at 200 to 245 (run antenna-1). Neither sign-off,
+  OpenROAD nor the kit's deck sees them.
 - The pair channels are about 77 to 79% full after the tree. Every
   legalisation of the eco stages falls back to the 500 um retry. Resized
   cells that move more than 50 um now get their old size back, but new
