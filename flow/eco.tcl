@@ -25,16 +25,7 @@ read_extracted routed
 report_slack
 report_corners [stage_db detail_route] routed
 
-# Clock pin slews at the typical corner, where sign-off judges them
-set slew_report $build_dir/reports/clock_slew_eco.rpt
-exec env DB=[stage_db detail_route] SPEF=$spef_dir/routed.spef REPORT=$slew_report \
-    openroad -no_init -exit -threads 1 $project_dir/flow/clock_slew.tcl >& $build_dir/logs/clock_slew_eco.log
-set handle [open $slew_report]
-foreach line [split [read -nonewline $handle] "\n"] {
-    lassign [split $line " "] net pin slew
-    set typical_slew($pin) $slew
-}
-close $handle
+read_clock_slews [stage_db detail_route] $spef_dir/routed.spef eco
 
 remove_fillers
 set masters [master_names]
@@ -86,7 +77,7 @@ proc split_clock_net {driver} {
         }
         set name    "[$driver getName]_split_$group"
         set buffer  [odb::dbInst_create $block [$driver getMaster] $name]
-        set branch  [odb::dbNet_create $block $name]
+        set branch  [odb::dbNet_create $block ${name}_net]
         $branch setSigType CLOCK
         $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
         $buffer setPlacementStatus PLACED
@@ -157,7 +148,7 @@ proc sharpen_clock_net {net} {
     set name   "[$net getName]_sharpen"
     set cell   [expr {$trunk ? "sg13g2_buf_2" : "sg13g2_buf_8"}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
     $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
     $buffer setPlacementStatus PLACED
@@ -202,7 +193,7 @@ proc add_delay {latch count} {
     for {set index 0} {$index < $count} {incr index} {
         set name  "[$latch getName]_delay_$index"
         set cell  [odb::dbInst_create $block $master $name]
-        set net   [odb::dbNet_create $block $name]
+        set net   [odb::dbNet_create $block ${name}_net]
         $cell setLocation {*}[$latch getLocation]
         $cell setPlacementStatus PLACED
         [$cell findITerm A] connect $source

@@ -14,23 +14,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set_false_path -from [get_cells scan_lockup_*]
 
 set spef_dir $build_dir/eco_close
-read_extracted routed
-report_slack
-report_corners [stage_db eco_size] routed
-
-# Clock pin slews at the typical corner, where sign-off judges them
-set slew_report $build_dir/reports/clock_slew_eco_close.rpt
-exec env DB=[stage_db eco_size] SPEF=$spef_dir/routed.spef REPORT=$slew_report \
-    openroad -no_init -exit -threads 1 $project_dir/flow/clock_slew.tcl >& $build_dir/logs/clock_slew_eco_close.log
-set handle [open $slew_report]
-foreach line [split [read -nonewline $handle] "\n"] {
-    lassign [split $line " "] net pin slew
-    set typical_slew($pin) $slew
-}
-close $handle
 
 # ------------------------------------------------------------------------------
-# What is left, read on the extraction before any change
+# What is left, read on each round's extraction
 # ------------------------------------------------------------------------------
 
 # Sizing alone left bank 5's collar fail register at -0.273 ns after round
@@ -68,8 +54,6 @@ proc slow_nets {margin edge_limit} {
     return [list [llength $ends] $found]
 }
 
-lassign [slow_nets $eco_margin $edge_limit] path_count setup_nets
-
 # Pins over a slew or capacitance limit with 10% more capacitance, which
 # eco_size could not mend by a size or a buffer at the driver. In run
 # release-1.3f, bank 3's A_DIN[50] and bank 2's A_DIN[46] took 0.907 and
@@ -77,8 +61,8 @@ lassign [slow_nets $eco_margin $edge_limit] path_count setup_nets
 # hold buffer 166 um away, and the test_mode pad's output drove its net
 # across the core with 1.46 ns edges (limit 1.2). The bond side of a pad is
 # judged against the board's load by sign-off and is left out here.
-proc limit_pins {margin} {
-    read_scaled routed [expr {1.0 + $margin}]
+proc limit_pins {spef_name margin} {
+    read_scaled $spef_name [expr {1.0 + $margin}]
     set found [dict create]
     foreach check {-max_slew -max_capacitance} {
         sta::redirect_string_begin
@@ -96,11 +80,9 @@ proc limit_pins {margin} {
             dict set found [get_full_name $pin] [list $iterm [string trimleft $check -]]
         }
     }
-    read_scaled routed 1.0
+    read_scaled $spef_name 1.0
     return $found
 }
-
-set limit_entries [limit_pins 0.10]
 
 # Clock sinks over 0.135 ns at the typical corner (limit 0.15). The eco
 # stage buffered such leaf nets at the centre of their sinks; a register
@@ -110,29 +92,28 @@ set limit_entries [limit_pins 0.10]
 # Only the clock pins of registers, latches and clock gates count, as in
 # sign-off's count of 9,946 pins (run release-1.3f); the tree's own
 # buffers, the SRAMs and the held clock mux net are left as they are.
-set slow_sinks {}
-foreach pin [lsort [array names typical_slew]] {
-    if {$typical_slew($pin) <= 0.135} continue
-    set split [string last / $pin]
-    set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} { utl::error FLW 145 "no instance for clock pin $pin" }
-    if {[string range $pin [expr {$split + 1}] end] ni {CLK GATE GATE_N}} continue
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net isDoNotTouch]} {
-        utl::warn FLW 107 "clock pin $pin is over 0.135 ns on the held net [$net getName] and is left"
-        continue
+proc slow_sinks {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach pin [lsort [array names ::typical_slew]] {
+        if {$::typical_slew($pin) <= 0.135} continue
+        set split [string last / $pin]
+        set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { utl::error FLW 145 "no instance for clock pin $pin" }
+        if {[string range $pin [expr {$split + 1}] end] ni {CLK GATE GATE_N}} continue
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {[$net isDoNotTouch]} {
+            utl::warn FLW 107 "clock pin $pin is over 0.135 ns on the held net [$net getName] and is left"
+            continue
+        }
+        lappend found $pin
     }
-    lappend slow_sinks $pin
+    return $found
 }
 
 # ------------------------------------------------------------------------------
 # Buffers
 # ------------------------------------------------------------------------------
-
-remove_fillers
-set masters [master_names]
-set before  [net_snapshot]
-global_route -start_incremental
 
 proc new_buffer {cell name location} {
     set block [ord::get_db_block]
@@ -148,7 +129,7 @@ proc buffer_loads {iterms cell name location} {
     set net    [[lindex $iterms 0] getNet]
     set buffer [new_buffer $cell $name $location]
     if {$buffer eq ""} { return 0 }
-    set stub [odb::dbNet_create [ord::get_db_block] $name]
+    set stub [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $stub setSigType [$net getSigType]
     foreach iterm $iterms {
         $iterm disconnect
@@ -184,93 +165,152 @@ proc pin_xy {iterm} {
 }
 
 # Setup: a buffer at the driver of each slow net
-set setup_count 0
-dict for {name entry} $setup_nets {
-    lassign $entry inst edge output
-    lassign [$inst getLocation] x y
-    insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name "[$inst getName]_setup"
-    # A read register's rows are its band's: the buffer joins the band, or
-    # legalisation takes it out of the rows and away from its driver
-    # (insert_buffer appends a number to the name)
-    set group [$inst getGroup]
-    if {$group ne "NULL"} {
-        foreach iterm [[$output getNet] getITerms] {
-            if {[string first "[$inst getName]_setup" [[$iterm getInst] getName]] == 0} { $group addInst [$iterm getInst] }
+proc buffer_setup_nets {setup_nets path_count} {
+    set setup_count 0
+    dict for {name entry} $setup_nets {
+        lassign $entry inst edge output
+        lassign [$inst getLocation] x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name "[$inst getName]_setup"
+        # A read register's rows are its band's: the buffer joins the band, or
+        # legalisation takes it out of the rows and away from its driver
+        # (insert_buffer appends a number to the name)
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            foreach iterm [[$output getNet] getITerms] {
+                if {[string first "[$inst getName]_setup" [[$iterm getInst] getName]] == 0} { $group addInst [$iterm getInst] }
+            }
         }
+        incr setup_count
+        utl::info FLW 165 "$name: [format %.3f $edge] ns edges, buffered at [$inst getName]"
     }
-    incr setup_count
-    utl::info FLW 165 "$name: [format %.3f $edge] ns edges, buffered at [$inst getName]"
+    utl::info FLW 166 "$setup_count nets buffered at their drivers on $path_count paths under [format %.2f $::eco_margin] ns"
 }
-utl::info FLW 166 "$setup_count nets buffered at their drivers on $path_count paths under [format %.2f $eco_margin] ns"
 
 # Limits: a pad's output gets a buffer just inside the core, which takes
 # every load of its net; an input over its slew limit gets a buffer of its
 # own in front of it, outside the macro's halo for an SRAM pin; a driver
 # over its capacitance limit gets one at the driver. Each pin is handled
 # once, under a name made from it.
-set limit_count 0
-dict for {name entry} $limit_entries {
-    lassign $entry iterm check
-    set inst  [$iterm getInst]
-    set net   [$iterm getNet]
-    set label [plain_name "[$inst getName]_[[$iterm getMTerm] getName]"]
-    if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
-        utl::warn FLW 142 "$name is over its $check limit on a held or clock net and is left"
-        continue
+proc buffer_limit_pins {limit_entries} {
+    set block [ord::get_db_block]
+    set limit_count 0
+    dict for {name entry} $limit_entries {
+        lassign $entry iterm check
+        set inst  [$iterm getInst]
+        set net   [$iterm getNet]
+        set label [plain_name "[$inst getName]_[[$iterm getMTerm] getName]"]
+        if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+            utl::warn FLW 142 "$name is over its $check limit on a held or clock net and is left"
+            continue
+        }
+        set loads {}
+        foreach other [$net getITerms] {
+            if {$other ne $iterm && ![$other isOutputSignal]} { lappend loads $other }
+        }
+        if {[$iterm isOutputSignal]} {
+            if {![llength $loads]} continue
+            set location [expr {[$inst isPad] ? [into_core [pin_xy $iterm]] : [$inst getLocation]}]
+            set done [buffer_loads $loads sg13g2_buf_16 "${label}_limit" $location]
+            # A read register's buffer joins its band, as above
+            if {$done && [$inst getGroup] ne "NULL"} { [$inst getGroup] addInst [$block findInst "${label}_limit"] }
+        } else {
+            set location [expr {[[$inst getMaster] isBlock] ? [outside_pin $inst $iterm] : [$inst getLocation]}]
+            set done [buffer_loads [list $iterm] sg13g2_buf_4 "${label}_limit" $location]
+        }
+        if {!$done} {
+            utl::warn FLW 143 "$name is over its $check limit behind its own buffer ${label}_limit"
+            continue
+        }
+        incr limit_count
+        utl::info FLW 144 "$name over its $check limit: buffered as ${label}_limit"
     }
-    set loads {}
-    foreach other [$net getITerms] {
-        if {$other ne $iterm && ![$other isOutputSignal]} { lappend loads $other }
-    }
-    if {[$iterm isOutputSignal]} {
-        if {![llength $loads]} continue
-        set location [expr {[$inst isPad] ? [into_core [pin_xy $iterm]] : [$inst getLocation]}]
-        set done [buffer_loads $loads sg13g2_buf_16 "${label}_limit" $location]
-        # A read register's buffer joins its band, as above
-        if {$done && [$inst getGroup] ne "NULL"} { [$inst getGroup] addInst [$block findInst "${label}_limit"] }
-    } else {
-        set location [expr {[[$inst getMaster] isBlock] ? [outside_pin $inst $iterm] : [$inst getLocation]}]
-        set done [buffer_loads [list $iterm] sg13g2_buf_4 "${label}_limit" $location]
-    }
-    if {!$done} {
-        utl::warn FLW 143 "$name is over its $check limit behind its own buffer ${label}_limit"
-        continue
-    }
-    incr limit_count
-    utl::info FLW 144 "$name over its $check limit: buffered as ${label}_limit"
+    return $limit_count
 }
 
 # Clock sinks: a buffer halfway between the net's driver and the sink
-set clock_count 0
-foreach pin $slow_sinks {
-    set split [string last / $pin]
-    set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    set net   [$iterm getNet]
-    set driver ""
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { set driver $other }
+proc buffer_clock_pins {pins} {
+    set block [ord::get_db_block]
+    set clock_count 0
+    foreach pin $pins {
+        set split [string last / $pin]
+        set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        set net   [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { utl::error FLW 146 "clock pin $pin has no driver" }
+        lassign [pin_xy $driver] x1 y1
+        lassign [pin_xy $iterm] x2 y2
+        set label [plain_name $pin]
+        if {![buffer_loads [list $iterm] sg13g2_buf_2 "${label}_clock" [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]]} {
+            utl::warn FLW 147 "clock pin $pin is over 0.135 ns behind its own buffer"
+            continue
+        }
+        incr clock_count
+        utl::info FLW 148 "clock pin $pin, [format %.3f $::typical_slew($pin)] ns typical: buffered halfway from [[$driver getInst] getName]"
     }
-    if {$driver eq ""} { utl::error FLW 146 "clock pin $pin has no driver" }
-    lassign [pin_xy $driver] x1 y1
-    lassign [pin_xy $iterm] x2 y2
-    set label [plain_name $pin]
-    if {![buffer_loads [list $iterm] sg13g2_buf_2 "${label}_clock" [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]]} {
-        utl::warn FLW 147 "clock pin $pin is over 0.135 ns behind its own buffer"
-        continue
-    }
-    incr clock_count
-    utl::info FLW 148 "clock pin $pin, [format %.3f $typical_slew($pin)] ns typical: buffered halfway from [[$driver getInst] getName]"
+    return $clock_count
 }
-utl::info FLW 149 "$limit_count limit pins and $clock_count clock pins buffered"
 
-# A later clock at a register can take hold from its data inputs
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
+# ------------------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------------------
 
-legalize_changed $masters
-reroute eco_close $before
-finish_stage eco_close
+# Each round reads what is left on the last extraction (the eco_size
+# database's first, then the round's own closing one), buffers it, sizes
+# cells on paths short of setup, repairs hold, and routes the changed nets
+# again. A round's new wires and buffers load other nets, so a further
+# round follows while anything is left, three rounds at most; what the
+# last round leaves is named.
+set round_limit 3
+set source_db   [stage_db eco_size]
+set spef_name   routed
+read_extracted routed
+report_slack
+report_corners $source_db routed
+for {set round 1} {1} {incr round} {
+    read_clock_slews $source_db $spef_dir/$spef_name.spef eco_close_$round
+    lassign [slow_nets $eco_margin $edge_limit] path_count setup_nets
+    set limit_entries [limit_pins $spef_name 0.10]
+    set sinks         [slow_sinks]
+    set misses        [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]]
+    set left [expr {[dict size $setup_nets] + [dict size $limit_entries] + [llength $sinks] + $misses}]
+    utl::info FLW 177 "round $round: [dict size $setup_nets] slow nets on paths under [format %.2f $eco_margin] ns, [dict size $limit_entries] limit pins, [llength $sinks] clock pins over 0.135 ns, $misses endpoints short of setup"
+    if {$round > 1 && $left == 0} break
+    if {$round > $round_limit} {
+        dict for {name entry} $setup_nets { utl::warn FLW 178 "after $round_limit rounds: slow net $name on a path under the margin" }
+        dict for {name entry} $limit_entries { utl::warn FLW 178 "after $round_limit rounds: $name over its [lindex $entry 1] limit" }
+        foreach pin $sinks { utl::warn FLW 178 "after $round_limit rounds: clock pin $pin at $typical_slew($pin) ns" }
+        if {$misses} { utl::warn FLW 178 "after $round_limit rounds: $misses endpoints short of setup" }
+        break
+    }
+
+    remove_fillers
+    set masters [master_names]
+    set before  [net_snapshot]
+    global_route -start_incremental
+    buffer_setup_nets $setup_nets $path_count
+    set limit_count [buffer_limit_pins $limit_entries]
+    set clock_count [buffer_clock_pins $sinks]
+    utl::info FLW 149 "$limit_count limit pins and $clock_count clock pins buffered"
+
+    # Sizing on paths short of setup, as in eco_size; a later clock at a
+    # register can take hold from its data inputs
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 \
+        -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
+
+    legalize_changed $masters
+    reroute eco_close_$round $before
+    finish_stage eco_close
+    file copy -force [stage_db eco_close] $build_dir/eco_close_$round.odb
+    set source_db [stage_db eco_close]
+    set spef_name repaired
+}
 
 sram_read_figures eco_close

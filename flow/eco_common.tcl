@@ -81,6 +81,21 @@ proc report_corners {database name} {
     if {$failed} { utl::error FLW 68 "corner timing of $database on $name.spef failed" }
 }
 
+# Clock pin slews of a saved database at the typical corner, where sign-off
+# judges them, into the array ::typical_slew (pin -> ns)
+proc read_clock_slews {database spef stage} {
+    set report $::build_dir/reports/clock_slew_$stage.rpt
+    exec env DB=$database SPEF=$spef REPORT=$report \
+        openroad -no_init -exit -threads 1 $::project_dir/flow/clock_slew.tcl >& $::build_dir/logs/clock_slew_$stage.log
+    array unset ::typical_slew
+    set handle [open $report]
+    foreach line [split [read -nonewline $handle] "\n"] {
+        lassign [split $line " "] net pin slew
+        set ::typical_slew($pin) $slew
+    }
+    close $handle
+}
+
 # ------------------------------------------------------------------------------
 # Legalisation
 # ------------------------------------------------------------------------------
@@ -98,10 +113,178 @@ proc master_names {} {
 # Cells whose resize was taken back, which later rounds do not resize again
 set kept_size [dict create]
 
+# The free stretches of the rows. Legalisation alone took new and resized
+# cells far from where the stages put them: the pair channels are about 78%
+# full, every legalisation fell back to its 500 um retry, and in run
+# release-1.3f a resized write register went 166 um from its SRAM pin. In
+# release-1.3i two buffers that eco_size put at their drivers went more
+# than 50 um from them, and bank 3's collar path fell to -2.647 ns. Each
+# new or resized cell is therefore set on the nearest stretch of a row that
+# is free and wide enough, before legalisation, which then has nothing to
+# move.
+#
+# row_segments: row bottom -> list of {x_min x_max site_width orient}
+# row_used:     row bottom -> list of {x_min x_max owner}, every placed cell
+#               (a macro with its halo) and hard blockage on that row
+# region_boxes: region name -> list of {x_min y_min x_max y_max}
+proc build_row_space {skip} {
+    set block [ord::get_db_block]
+    set ::row_segments [dict create]
+    set ::row_used     [dict create]
+    set ::region_boxes [dict create]
+    set ::row_height   0
+    foreach row [$block getRows] {
+        set box  [$row getBBox]
+        set site [$row getSite]
+        dict lappend ::row_segments [$box yMin] [list [$box xMin] [$box xMax] [$site getWidth] [$row getOrient]]
+        set ::row_height [$site getHeight]
+    }
+    if {![dict size $::row_segments]} { utl::error FLW 108 "the block has no rows" }
+    set ::row_ys [lsort -integer [dict keys $::row_segments]]
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            dict lappend ::region_boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $skip $inst] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box  [$inst getBBox]
+        set x0   [$box xMin]
+        set y0   [$box yMin]
+        set x1   [$box xMax]
+        set y1   [$box yMax]
+        set halo [$inst getHalo]
+        if {$halo ne "NULL"} {
+            set x0 [expr {$x0 - [$halo xMin]}]
+            set y0 [expr {$y0 - [$halo yMin]}]
+            set x1 [expr {$x1 + [$halo xMax]}]
+            set y1 [expr {$y1 + [$halo yMax]}]
+        }
+        occupy $x0 $y0 $x1 $y1 $inst
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax] blockage
+    }
+}
+
+proc occupy {x0 y0 x1 y1 owner} {
+    if {[dict exists $::row_segments $y0] && $y1 - $y0 <= $::row_height} {
+        dict lappend ::row_used $y0 [list $x0 $x1 $owner]
+        return
+    }
+    foreach y $::row_ys {
+        if {$y >= $y1} break
+        if {$y + $::row_height > $y0} { dict lappend ::row_used $y [list $x0 $x1 $owner] }
+    }
+}
+
+proc release {inst} {
+    set box [$inst getBBox]
+    set y   [$box yMin]
+    if {![dict exists $::row_used $y]} return
+    dict set ::row_used $y [lsearch -all -inline -not -exact -index 2 [dict get $::row_used $y] $inst]
+}
+
+# The free intervals of row Y between X_LOW and X_HIGH that a cell of
+# GROUP may use: a group's cell stays inside its region, any other cell
+# outside every region
+proc row_gaps {y x_low x_high group} {
+    set top    [expr {$y + $::row_height}]
+    set blocks {}
+    foreach entry [dict get $::row_used $y] {
+        lassign $entry x0 x1
+        if {$x1 > $x_low && $x0 < $x_high} { lappend blocks [list $x0 $x1] }
+    }
+    set allowed {}
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+        foreach box [dict get $::region_boxes [[$group getRegion] getName]] {
+            lassign $box bx0 by0 bx1 by1
+            if {$by0 <= $y && $top <= $by1} { lappend allowed [list $bx0 $bx1] }
+        }
+    } else {
+        set allowed [list [list $x_low $x_high]]
+        dict for {name boxes} $::region_boxes {
+            foreach box $boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$by0 < $top && $y < $by1} { lappend blocks [list $bx0 $bx1] }
+            }
+        }
+    }
+    set gaps {}
+    foreach segment [dict get $::row_segments $y] {
+        lassign $segment sx0 sx1 site orient
+        foreach range $allowed {
+            lassign $range ax0 ax1
+            set from [expr {max($sx0, $ax0, $x_low)}]
+            set to   [expr {min($sx1, $ax1, $x_high)}]
+            if {$to <= $from} continue
+            set cursor $from
+            foreach block [lsort -integer -index 0 $blocks] {
+                lassign $block x0 x1
+                if {$x1 <= $cursor} continue
+                if {$x0 >= $to} break
+                if {$x0 > $cursor} { lappend gaps [list $cursor $x0 $sx0 $site $orient] }
+                set cursor [expr {max($cursor, $x1)}]
+            }
+            if {$cursor < $to} { lappend gaps [list $cursor $to $sx0 $site $orient] }
+        }
+    }
+    return $gaps
+}
+
+# The nearest free place of INST's width to X Y, within REACH in both
+# directions, as {distance x y orient}, or "" where there is none
+proc free_spot {inst x y reach} {
+    set width [[$inst getMaster] getWidth]
+    set group [$inst getGroup]
+    set best  ""
+    set rows  {}
+    foreach row_y $::row_ys {
+        set dy [expr {abs($row_y - $y)}]
+        if {$dy <= $reach} { lappend rows [list $dy $row_y] }
+    }
+    foreach entry [lsort -integer -index 0 $rows] {
+        lassign $entry dy row_y
+        if {$best ne "" && $dy >= [lindex $best 0]} break
+        foreach gap [row_gaps $row_y [expr {$x - $reach}] [expr {$x + $width + $reach}] $group] {
+            lassign $gap from to origin site orient
+            set low  [expr {($from - $origin + $site - 1) / $site}]
+            set high [expr {($to - $width - $origin) / $site}]
+            if {$high < $low} continue
+            set index [expr {min(max(round(double($x - $origin) / $site), $low), $high)}]
+            set spot_x [expr {$origin + $index * $site}]
+            set distance [expr {abs($spot_x - $x) + $dy}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $spot_x $row_y $orient] }
+        }
+    }
+    return $best
+}
+
+proc set_spot {inst spot} {
+    lassign $spot distance x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set box [$inst getBBox]
+    occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst
+}
+
+# Cells present before repair keep their places. Resized cells are set
+# first, each on the nearest free stretch within 50 um of its place, or
+# else back to its old size and place; new cells then take the nearest free
+# stretch to where they were put, within 500 um. A new cell that has to go
+# more than 50 um is named. Legalisation follows over the changed cells
+# alone, every other cell held.
 proc legalize_changed {masters} {
     set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set limit  [expr {50 * $dbu}]
     set locked {}
     set start  [dict create]
+    set resized {}
+    set added   {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
@@ -110,47 +293,65 @@ proc legalize_changed {masters} {
             lappend locked $inst
         } else {
             dict set start $inst [$inst getLocation]
+            if {[dict exists $masters $name]} { lappend resized [list $name $inst] } else { lappend added [list $name $inst] }
         }
     }
-    legalize
 
-    # A resize that finds no room near its cell is taken back. In run
-    # release-1.3f, eco_size gave bank 3's write register sram_din[49] its
-    # second size, and the legalisation retry moved it 166 um from its SRAM
-    # pin and clock: its clock pin then saw 388 ps edges at the typical
-    # corner (limit 150) and the scan wire to it slowed A_DIN[50] to 0.907
-    # ns (limit 0.595). Such a cell gets its old size and place back and is
-    # legalised again with every other cell held. A new cell that moves so
-    # far is named.
-    set limit    [expr {50 * [$block getDbUnitsPerMicron]}]
+    # A resized cell's old place stays taken until it is set
+    build_row_space [dict create {*}[concat {*}[lmap entry $added {list [lindex $entry 1] 1}]]]
     set reverted {}
-    set far      {}
-    dict for {inst location} $start {
-        lassign $location x y
-        lassign [$inst getLocation] x_new y_new
-        if {abs($x_new - $x) + abs($y_new - $y) <= $limit} continue
-        set name [$inst getName]
-        if {![dict exists $masters $name]} {
-            lappend far $name
+    foreach entry [lsort -index 0 $resized] {
+        lassign $entry name inst
+        lassign [dict get $start $inst] x y
+        release $inst
+        set spot [free_spot $inst $x $y $limit]
+        if {$spot eq "" || [lindex $spot 0] > $limit} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+            $inst setLocation $x $y
+            set box [$inst getBBox]
+            occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst
+            lappend reverted $name
+            dict set ::kept_size $name 1
             continue
         }
-        $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
-        $inst setLocation $x $y
-        lappend reverted $inst
-        dict set ::kept_size $name 1
+        set_spot $inst $spot
+    }
+    set far {}
+    set unplaced {}
+    foreach entry [lsort -index 0 $added] {
+        lassign $entry name inst
+        lassign [dict get $start $inst] x y
+        set spot [free_spot $inst $x $y [expr {10 * $limit}]]
+        if {$spot eq ""} {
+            lappend unplaced $name
+            continue
+        }
+        if {[lindex $spot 0] > $limit} { lappend far "$name ([format %.0f [expr {double([lindex $spot 0]) / $dbu}]] um)" }
+        set_spot $inst $spot
     }
     if {[llength $reverted]} {
-        foreach inst [dict keys $start] {
-            if {[lsearch -exact $reverted $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        utl::warn FLW 140 "[llength $reverted] resized cells moved more than 50 um and keep their old size: [join [lmap inst $reverted {$inst getName}] {, }]"
-        legalize
+        utl::warn FLW 140 "[llength $reverted] resized cells found no room within 50 um and keep their old size: [join $reverted {, }]"
     }
     if {[llength $far]} {
         utl::warn FLW 141 "[llength $far] new cells placed more than 50 um from where they were put: [join [lrange $far 0 19] {, }]"
+    }
+    if {[llength $unplaced]} {
+        utl::warn FLW 109 "[llength $unplaced] new cells found no free row within 500 um and are left to legalisation: [join [lrange $unplaced 0 19] {, }]"
+    }
+
+    set set_at [dict create]
+    dict for {inst location} $start {
+        if {[lsearch -exact $unplaced [$inst getName]] < 0} { dict set set_at $inst [$inst getLocation] }
+    }
+    legalize
+
+    # Legalisation should find every cell set here legal where it stands
+    set moved {}
+    dict for {inst location} $set_at {
+        if {[$inst getLocation] ne $location} { lappend moved [$inst getName] }
+    }
+    if {[llength $moved]} {
+        utl::warn FLW 176 "legalisation moved [llength $moved] cells set on free rows: [join [lrange $moved 0 19] {, }]"
     }
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }

@@ -117,7 +117,7 @@ proc buffer_at_driver {inst net_name {output ""}} {
     }
     utl::info FLW 77 "[$inst getName]/[[$output getMTerm] getName]: buffered at the driver as $name"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-    set stub   [odb::dbNet_create $block $name]
+    set stub   [odb::dbNet_create $block ${name}_net]
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     $output disconnect
