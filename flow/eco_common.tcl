@@ -146,6 +146,10 @@ proc build_row_space {skip} {
             dict lappend ::region_boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
+    set ::region_groups {}
+    foreach group [$block getGroups] {
+        if {[$group getRegion] ne "NULL"} { lappend ::region_groups $group }
+    }
     foreach inst [$block getInsts] {
         if {[dict exists $skip $inst] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
         set box  [$inst getBBox]
@@ -187,60 +191,156 @@ proc release {inst} {
     dict set ::row_used $y [lsearch -all -inline -not -exact -index 2 [dict get $::row_used $y] $inst]
 }
 
-# The free intervals of row Y between X_LOW and X_HIGH that a cell of
-# GROUP may use: a group's cell stays inside its region, any other cell
-# outside every region
-proc row_gaps {y x_low x_high group} {
+# The stretches of row Y between X_LOW and X_HIGH where a cell of GROUP may
+# stand, as {x_min x_max site_origin site_width orient}: a group's cell
+# inside its region, any other cell outside every region, since the
+# legaliser holds a region's rows to its members (a trial on the detailed
+# route of run release-1.3j moved five such cells out of a band's free row)
+proc allowed_ranges {y x_low x_high group} {
     set top    [expr {$y + $::row_height}]
-    set blocks {}
-    foreach entry [dict get $::row_used $y] {
-        lassign $entry x0 x1
-        if {$x1 > $x_low && $x0 < $x_high} { lappend blocks [list $x0 $x1] }
-    }
-    set allowed {}
-    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
-        foreach box [dict get $::region_boxes [[$group getRegion] getName]] {
-            lassign $box bx0 by0 bx1 by1
-            if {$by0 <= $y && $top <= $by1} { lappend allowed [list $bx0 $bx1] }
-        }
-    } else {
-        set allowed [list [list $x_low $x_high]]
-        dict for {name boxes} $::region_boxes {
-            foreach box $boxes {
-                lassign $box bx0 by0 bx1 by1
-                if {$by0 < $top && $y < $by1} { lappend blocks [list $bx0 $bx1] }
-            }
-        }
-    }
-    set gaps {}
+    set ranges {}
     foreach segment [dict get $::row_segments $y] {
         lassign $segment sx0 sx1 site orient
-        foreach range $allowed {
-            lassign $range ax0 ax1
-            set from [expr {max($sx0, $ax0, $x_low)}]
-            set to   [expr {min($sx1, $ax1, $x_high)}]
-            if {$to <= $from} continue
-            set cursor $from
-            foreach block [lsort -integer -index 0 $blocks] {
-                lassign $block x0 x1
-                if {$x1 <= $cursor} continue
-                if {$x0 >= $to} break
-                if {$x0 > $cursor} { lappend gaps [list $cursor $x0 $sx0 $site $orient] }
-                set cursor [expr {max($cursor, $x1)}]
+        set from [expr {max($sx0, $x_low)}]
+        set to   [expr {min($sx1, $x_high)}]
+        if {$to > $from} { lappend ranges [list $from $to $sx0 $site $orient] }
+    }
+    if {$group ne "NULL"} {
+        set inside {}
+        foreach box [dict get $::region_boxes [[$group getRegion] getName]] {
+            lassign $box bx0 by0 bx1 by1
+            if {$by0 > $y || $top > $by1} continue
+            foreach range $ranges {
+                lassign $range from to sx0 site orient
+                set from [expr {max($from, $bx0)}]
+                set to   [expr {min($to, $bx1)}]
+                if {$to > $from} { lappend inside [list $from $to $sx0 $site $orient] }
             }
-            if {$cursor < $to} { lappend gaps [list $cursor $to $sx0 $site $orient] }
+        }
+        return $inside
+    }
+    dict for {name boxes} $::region_boxes {
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$by0 >= $top || $y >= $by1} continue
+            set cut {}
+            foreach range $ranges {
+                lassign $range from to sx0 site orient
+                if {$bx1 <= $from || $bx0 >= $to} {
+                    lappend cut $range
+                    continue
+                }
+                if {$bx0 > $from} { lappend cut [list $from $bx0 $sx0 $site $orient] }
+                if {$bx1 < $to}   { lappend cut [list $bx1 $to $sx0 $site $orient] }
+            }
+            set ranges $cut
         }
     }
-    return $gaps
+    return $ranges
 }
 
-# The nearest free place of INST's width to X Y, within REACH in both
-# directions, as {distance x y orient}, or "" where there is none
-proc free_spot {inst x y reach} {
+# A cell of the row that may be pushed aside: a standard cell that was
+# placed, not a macro, pad, blockage or fixed cell, nor a resized cell
+# still to be set (it may go back to its old place)
+proc movable {owner} {
+    if {$owner eq "blockage" || [dict exists $::pending $owner]} { return 0 }
+    if {[$owner getPlacementStatus] ni {PLACED LOCKED}} { return 0 }
+    set master [$owner getMaster]
+    if {[$master isBlock] || [$owner isPad]} { return 0 }
+    return [expr {[$master getHeight] == $::row_height}]
+}
+
+# The best place in row Y for a cell of WIDTH near X inside RANGE, as
+# {cost x moves}, or "": a free stretch, or one opened by pushing up to
+# eight cells of the row aside, each by at most WIDTH. In the channel
+# between banks 2 and 3 the rows beside the SRAM pins were 95 to 99% full
+# (release-1.3j's detailed route), with no free stretch of 2.88 um within
+# 60 um, and the nearest one for a new buffer lay up to 187 um away. A
+# pushed cell costs one site more.
+proc row_place {y x width range} {
+    lassign $range from to origin site orient
+    set cells {}
+    foreach entry [dict get $::row_used $y] {
+        lassign $entry x0 x1
+        if {$x1 > $from && $x0 < $to} { lappend cells $entry }
+    }
+    set cells [lsort -integer -index 0 $cells]
+    set count [llength $cells]
+    set best  ""
+
+    # Free stretches
+    set cursor $from
+    foreach entry [concat $cells [list [list $to $to blockage]]] {
+        lassign $entry x0 x1
+        set gap_to [expr {min($x0, $to)}]
+        set low  [expr {($cursor - $origin + $site - 1) / $site}]
+        set high [expr {($gap_to - $width - $origin) / $site}]
+        if {$high >= $low} {
+            set index [expr {min(max(round(double($x - $origin) / $site), $low), $high)}]
+            set spot  [expr {$origin + $index * $site}]
+            set cost  [expr {abs($spot - $x)}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $spot {}] }
+        }
+        set cursor [expr {max($cursor, $x1)}]
+        if {$cursor >= $to} break
+    }
+
+    # Pushes: the cell goes just after cell K and the cells after it move
+    # right, or just before cell K and the cells before it move left
+    for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $cells $k] kx0 kx1 owner
+        foreach side {right left} {
+            set spot [expr {$side eq "right" ? $kx1 : $kx0 - $width}]
+            if {$spot < $from || $spot + $width > $to || ($spot - $origin) % $site} continue
+            set cost [expr {abs($spot - $x)}]
+            if {$best ne "" && $cost + $site >= [lindex $best 0]} continue
+            set moves {}
+            set fits  0
+            if {$side eq "right"} {
+                set bound [expr {$spot + $width}]
+                for {set j [expr {$k + 1}]} {1} {incr j} {
+                    if {$j >= $count} { set fits [expr {$bound <= $to}]; break }
+                    lassign [lindex $cells $j] x0 x1 other
+                    if {$x0 >= $bound} { set fits 1; break }
+                    if {[llength $moves] >= 16 || ![movable $other]} break
+                    set x1_new [expr {$bound + $x1 - $x0}]
+                    if {$x1_new > $to} break
+                    lappend moves $other $bound
+                    set bound $x1_new
+                }
+            } else {
+                set bound $spot
+                for {set j [expr {$k - 1}]} {1} {incr j -1} {
+                    if {$j < 0} { set fits [expr {$bound >= $from}]; break }
+                    lassign [lindex $cells $j] x0 x1 other
+                    if {$x1 <= $bound} { set fits 1; break }
+                    if {[llength $moves] >= 16 || ![movable $other]} break
+                    set x0_new [expr {$bound - ($x1 - $x0)}]
+                    if {$x0_new < $from} break
+                    lappend moves $other $x0_new
+                    set bound $x0_new
+                }
+            }
+            if {!$fits} continue
+            set cost [expr {$cost + $site * [llength $moves] / 2}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $spot $moves] }
+        }
+    }
+    return $best
+}
+
+# The nearest place for INST to X Y, within REACH in both directions, as
+# {cost x y orient group moves}, or "" where there is none. A new cell of
+# no group may also join the group of a region, whose band rows keep free
+# sites beside the SRAM pins.
+proc free_spot {inst x y reach {any_region 0}} {
     set width [[$inst getMaster] getWidth]
     set group [$inst getGroup]
-    set best  ""
-    set rows  {}
+    if {$group ne "NULL" && [$group getRegion] eq "NULL"} { set group NULL }
+    set groups [list $group]
+    if {$group eq "NULL" && $any_region} { set groups [concat NULL $::region_groups] }
+    set best ""
+    set rows {}
     foreach row_y $::row_ys {
         set dy [expr {abs($row_y - $y)}]
         if {$dy <= $reach} { lappend rows [list $dy $row_y] }
@@ -248,25 +348,49 @@ proc free_spot {inst x y reach} {
     foreach entry [lsort -integer -index 0 $rows] {
         lassign $entry dy row_y
         if {$best ne "" && $dy >= [lindex $best 0]} break
-        foreach gap [row_gaps $row_y [expr {$x - $reach}] [expr {$x + $width + $reach}] $group] {
-            lassign $gap from to origin site orient
-            set low  [expr {($from - $origin + $site - 1) / $site}]
-            set high [expr {($to - $width - $origin) / $site}]
-            if {$high < $low} continue
-            set index [expr {min(max(round(double($x - $origin) / $site), $low), $high)}]
-            set spot_x [expr {$origin + $index * $site}]
-            set distance [expr {abs($spot_x - $x) + $dy}]
-            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $spot_x $row_y $orient] }
+        foreach candidate $groups {
+            foreach range [allowed_ranges $row_y [expr {$x - $reach}] [expr {$x + $width + $reach}] $candidate] {
+                set place [row_place $row_y $x $width $range]
+                if {$place eq ""} continue
+                lassign $place cost spot_x moves
+                set cost [expr {$cost + $dy}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $spot_x $row_y [lindex $range 4] $candidate $moves]
+                }
+            }
         }
     }
     return $best
 }
 
+# Puts INST on SPOT, after the cells that it pushes aside
 proc set_spot {inst spot} {
-    lassign $spot distance x y orient
+    lassign $spot cost x y orient group moves
+    if {[llength $moves]} {
+        set shift [dict create {*}$moves]
+        set entries {}
+        foreach entry [dict get $::row_used $y] {
+            lassign $entry x0 x1 owner
+            if {[dict exists $shift $owner]} {
+                set x0_new [dict get $shift $owner]
+                set status [$owner getPlacementStatus]
+                $owner setPlacementStatus PLACED
+                $owner setLocation $x0_new [[$owner getBBox] yMin]
+                $owner setPlacementStatus $status
+                set entry [list $x0_new [expr {$x0_new + $x1 - $x0}] $owner]
+                dict set ::pushed $owner 1
+            }
+            lappend entries $entry
+        }
+        dict set ::row_used $y $entries
+    }
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    if {$group ne "NULL" && [$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        dict set ::joined [$inst getName] [$group getName]
+    }
     set box [$inst getBBox]
     occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst
 }
@@ -299,10 +423,14 @@ proc legalize_changed {masters} {
 
     # A resized cell's old place stays taken until it is set
     build_row_space [dict create {*}[concat {*}[lmap entry $added {list [lindex $entry 1] 1}]]]
+    set ::pending [dict create {*}[concat {*}[lmap entry $resized {list [lindex $entry 1] 1}]]]
+    set ::pushed  [dict create]
+    set ::joined  [dict create]
     set reverted {}
     foreach entry [lsort -index 0 $resized] {
         lassign $entry name inst
         lassign [dict get $start $inst] x y
+        dict unset ::pending $inst
         release $inst
         set spot [free_spot $inst $x $y $limit]
         if {$spot eq "" || [lindex $spot 0] > $limit} {
@@ -321,7 +449,7 @@ proc legalize_changed {masters} {
     foreach entry [lsort -index 0 $added] {
         lassign $entry name inst
         lassign [dict get $start $inst] x y
-        set spot [free_spot $inst $x $y [expr {10 * $limit}]]
+        set spot [free_spot $inst $x $y [expr {10 * $limit}] 1]
         if {$spot eq ""} {
             lappend unplaced $name
             continue
@@ -335,6 +463,7 @@ proc legalize_changed {masters} {
     if {[llength $far]} {
         utl::warn FLW 141 "[llength $far] new cells placed more than 50 um from where they were put: [join [lrange $far 0 19] {, }]"
     }
+    utl::info FLW 179 "[llength $resized] resized and [llength $added] new cells set, [dict size $::pushed] cells pushed aside along their rows, [dict size $::joined] new cells in a band's group"
     if {[llength $unplaced]} {
         utl::warn FLW 109 "[llength $unplaced] new cells found no free row within 500 um and are left to legalisation: [join [lrange $unplaced 0 19] {, }]"
     }
