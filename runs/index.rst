@@ -368,7 +368,7 @@ session with both corners loaded, the row says so.
      - +0.052724 fast, every mode (sign-off)
      - not run
      - DRC and LVS pass (sign-off)
-     - 1,249,396 (area by class); UTILCELL
+     - 1,249,396 (area by class; 50.9%)
      - ``release_1_3.rst``
    * - release-1.3h
      - eco_size at d855985 with 4 threads on a copy of release-1.3f's eco database; stopped by hand in round 3
@@ -380,11 +380,29 @@ session with both corners loaded, the row says so.
      - not read
      - ``release_1_3.rst``
    * - release-1.3i
-     - one make from a clean checkout of 01fa5cd to the detailed route, then at 883a90b to the end of eco_size, then ``make signoff`` at 3b24d11, ``THREADS=8``; not ended at this record
+     - one make from a clean checkout of 01fa5cd to the detailed route, then at 883a90b to the end of eco_size, then ``make signoff`` at 3b24d11, ``THREADS=8``; build folder lost before it ended
      - -0.5739 after the eco stage; -2.6473 after eco_size's round 2 (flow's extraction)
      - -32.449 after the eco stage (flow)
      - +0.0489 fast after eco_size's round 2 (flow)
      - not read
+     - 0 violations after each reroute
+     - not read
+     - ``release_1_3.rst``
+   * - release-1.3j
+     - one make from a clean checkout with ``THREADS=8``: stages to the detailed route at 062ae11, the rest at 490ba96 (row search before legalisation, new nets apart from their cells, eco_close rounds); ``make signoff``, whole sign-off with ``--record`` SIGNOFF OPEN (routing tool item)
+     - +0.053386 (sign-off, func and bist)
+     - 0.000 (sign-off)
+     - +0.050612 fast, shift (sign-off)
+     - 0 before and after repair
+     - DRC and LVS pass (sign-off)
+     - 1,249,120 (sign-off cell area; 50.9%)
+     - ``release_1_3.rst``
+   * - eco-close-trial-1
+     - the eco_close stage at 1a2e6b9 (free stretches only) on a copy of release-1.3j's detailed route, 6 threads; three rounds
+     - -0.6506 after round 3 (flow's extraction)
+     - -0.6506 (flow)
+     - +0.0580 fast (flow)
+     - not run
      - 0 violations after each reroute
      - not read
      - ``release_1_3.rst``
@@ -407,7 +425,7 @@ first one with a verdict and a line in ``signoff.csv`` (run signoff-2).
 ``signoff_3.rst`` records the whole run after the repair stages (run
 signoff-3), and ``signoff_4.rst`` the one on the final repaired chip (run
 signoff-4). ``signoff.csv`` holds the figures that ``--record`` wrote in
-the latest whole run, that of run eco-close-1. ``logic_1.rst`` and ``logic_2.rst`` record sign-off's
+the latest whole run, that of run release-1.3j. ``logic_1.rst`` and ``logic_2.rst`` record sign-off's
 netlist checks run ahead of the route on the clock tree databases (runs
 logic-1 and logic-2). ``early_1.rst`` records the early sign-off on the
 placed design (run early-1), ``function_1.rst`` the sign-off function checks
@@ -439,8 +457,11 @@ release-1.3 and release-1.3b to release-1.3g, of which release-1.3f
 reached a final database and a whole sign-off), the setup repair tried on
 a copy of its eco_size database (run eco-setup-1), the eco_close stage on
 that copy and its whole sign-off (run eco-close-1), eco_size again on a
-copy of release-1.3f's eco database (run release-1.3h), the clean make of
-this flow (run release-1.3i, not ended), the antenna check of
+copy of release-1.3f's eco database (run release-1.3h), a clean make at
+commit 883a90b (run release-1.3i, lost before it ended), the clean make of
+this flow with its whole sign-off (run release-1.3j) and the trials of its
+row search (runs place-trial-1, place-trial-2, region-trial-1 and
+eco-close-trial-1), the antenna check of
 the SRAM inputs (runs antenna-1 and antenna-2), the global route with Metal3 at 30%
 (run grt-1) and the clock tree skew on the routed layout (runs skew-1 to
 skew-3).
