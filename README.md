@@ -44,10 +44,11 @@ rounds) and eco_close (buffers at the drivers of slow nets on paths
 short of setup, in front of pins over a limit and halfway to clock pins
 over 0.135 ns, then sizing and hold repair, in up to three rounds). At
 commit 062ae11 a make from a clean checkout failed sign-off on bank 2's
-collar path (-0.949 ns) and on the 3.02 ns edges of a buffer that
-eco_size had put at a driver and legalisation had taken far away; the
-stages' own timing had not seen that stub, whose net was named like its
-buffer. This commit's flow sets each new or resized cell on the nearest
+collar path (-0.949 ns) and on the 3.02 ns edges at a buffer that
+eco_size had put at a driver. Its database was not read here; the flow
+shows two causes: legalisation could take such a buffer far from its
+driver, and the stages' own timing lost the parasitics of the stub, whose
+net was named like its buffer. This commit's flow sets each new or resized cell on the nearest
 place of a row before legalisation, pushing cells aside along the row
 where no stretch is free and letting a new cell join a band, and names
 every new net apart from its cell, so that the stages read its
