@@ -19,7 +19,7 @@ the design in the specification. These notes cover what the board and the
 test floor need.
 
 The figures in these notes come from release 1.3's layout (run
-eco-close-1): its final database, its hand-off views, its whole sign-off
+release-1.3j): its final database, its hand-off views, its whole sign-off
 run and the project's checks on the same database. Each figure names its
 run. The design is not signed off (section 9).
 
@@ -208,18 +208,18 @@ core supply pad must be bonded for the drop figures of section 3.5 to hold.
 ---------
 
 Power at full rate comes from the power check of the whole sign-off run of
-eco-close-1. It uses the
+release-1.3j. It uses the
 activity of the bench's sustained workload on the final netlist, which
 runs at full rate, in the func mode at the typical corner. The activity comes from a run without cell delays, so glitch power
 is left out. The figures are listed below.
 
 =======================================  ===========
-Figure (eco-close-1, typical corner)     Power (mW)
+Figure (release-1.3j, typical corner)    Power (mW)
 =======================================  ===========
-Total at full rate                       121.86
-Clock network                            33.71
+Total at full rate                       121.65
+Clock network                            33.52
 Registers                                59.64
-Combinational logic                      23.15
+Combinational logic                      23.13
 SRAMs                                    1.14
 Pad cells                                4.22
 Leakage, included above                  0.02
@@ -230,7 +230,7 @@ banks in detection (specification, section 9.3), and the difference has not
 been explained.
 
 The BIST tests two SRAMs at a time, and its power is an estimate of
-``make measure`` on the final database of eco-close-1. It sets the engine, the
+``make measure`` on the final database of release-1.3j. It sets the engine, the
 collars, the active wrappers and the divider to 0.5 toggles per core cycle,
 takes the access energy of the active SRAMs from the kit's typical Liberty
 views, and holds every other register and input still with the clocks
@@ -238,10 +238,10 @@ running. The estimates are listed below. No power run of a simulated BIST
 has been made.
 
 =======================================  ===========
-Group (eco-close-1, estimate, typical)   Core (mW)
+Group (release-1.3j, estimate, typical)  Core (mW)
 =======================================  ===========
-Sample store and reorder memory          93.55
-Any pair of reference banks              102.49
+Sample store and reorder memory          93.51
+Any pair of reference banks              102.45
 =======================================  ===========
 
 The pads' own share of 2.69 mW is left out of the BIST figures. The current
@@ -256,20 +256,20 @@ The grid is sized for 180.38 mW, 1.25 times the full-rate power of release
 sources on their TopMetal2 pins and leave out the pads' own current. IOVDD
 and IOVSS feed no core cell and are not analysed. The drops are listed below.
 
-==================================  ===========  ===========  ======  ==========
+==================================  ===========  ===========  ======  ============
 Case                                Drop (mV)    Drop (%)     Limit   Run
-==================================  ===========  ===========  ======  ==========
-VDD at full rate (121.86 mW)        9.04         0.754        1.6%    eco-close-1
-VSS at full rate (121.86 mW)        7.40         0.617        1.6%    eco-close-1
-VDD at BIST, banks 4 and 5          9.57         0.797        2.0%    eco-close-1,
-(102.49 mW)                                                           estimate
-VSS at BIST, banks 4 and 5          9.48         0.790        2.0%    eco-close-1,
-(102.49 mW)                                                           estimate
-==================================  ===========  ===========  ======  ==========
+==================================  ===========  ===========  ======  ============
+VDD at full rate (121.65 mW)        9.04         0.753        1.6%    release-1.3j
+VSS at full rate (121.65 mW)        7.59         0.632        1.6%    release-1.3j
+VDD at BIST, banks 4 and 5          9.57         0.797        2.0%    release-1.3j,
+(102.45 mW)                                                           estimate
+VSS at BIST, banks 4 and 5          17.07        1.423        2.0%    release-1.3j,
+(102.45 mW)                                                           estimate
+==================================  ===========  ===========  ======  ============
 
 The limit of 1.6% at full rate is the 2% limit scaled to the workload power,
 because static drop scales with current. Scaled up by 1.25 the VDD figure of
-eco-close-1 is 0.94%. The BIST figures come from the project's own estimate,
+release-1.3j is 0.94%. The BIST figures come from the project's own estimate,
 not from the sign-off command.
 
 
@@ -526,7 +526,7 @@ faces the notch itself.
 9. Known Limitations
 ====================
 
-The design is not signed off. The whole sign-off run of the eco-close-1
+The design is not signed off. The whole sign-off run of the release-1.3j
 database gave SIGNOFF OPEN: every other check passed, and routing stays
 open on the tool row of its pending list.
 The items that an integrator or a test engineer must know are listed
@@ -541,22 +541,23 @@ below.
      - Run
      - Effect
    * - Timing
-     - Setup met in every mode and corner: worst +0.0677 ns in the
-       func and bist modes at the slow corner, +1.8398 ns in shift
-       and capture. Hold met: worst +0.0527 ns at the fast corner in
-       every mode. Clock slew met at every clock pin, at most 131.24 ps
-     - eco-close-1
+     - Setup met in every mode and corner: worst +0.053386 ns in the
+       func and bist modes at the slow corner, +0.553046 ns in shift
+       and capture. Hold met: worst +0.050612 ns at the fast corner
+       (shift), +0.050616 ns in func, capture and bist. Clock slew met
+       at every clock pin, at most 134.95 ps
+     - release-1.3j
      - 133 MHz holds at 1.08 V and 125 C with little margin on the path
-       into bank 2's read register
+       into bank 7's collar ``fail`` register
    * - Slew and capacitance
      - Every slew, capacitance and fanout item passes in every mode and
-       corner. The SRAM outputs drive at most 9.31 fF of their 64 fF limit
-     - eco-close-1
+       corner. The SRAM outputs drive at most 9.60 fF of their 64 fF limit
+     - release-1.3j
      - None at the analysed corners
    * - Routing layers
      - The 40 signal ports on the bond pads' TopMetal2 are counted by the
        sign-off command as nets above Metal5
-     - eco-close-1
+     - release-1.3j
      - A fault of the check. No signal wire lies above Metal5, and the LEF
        pins are the bond pad openings
    * - Scan capture
@@ -564,7 +565,7 @@ below.
        64 of the captured bits of chains 0, 2 and 5 unknown, within a
        tenth; no bit differs from the reference. After a BIST run 3 bits
        of chain 5 stay unknown
-     - eco-close-1, ``make netlist-sim``
+     - release-1.3j, ``make netlist-sim``
      - The tester masks the bits that the simulation leaves unknown
    * - Scan fault coverage
      - Not known. No patterns beyond the flush, random shift and one
@@ -576,20 +577,21 @@ below.
      - Constraints
      - A heavier TDO net needs a board buffer (section 4.3)
    * - Utilization
-     - 50.9% of the reachable core (1,249,396 of 2,455,153 um2), against
+     - 50.9% of the reachable core (1,249,120 of 2,455,153 um2), against
        at most 53%
-     - eco-close-1, ``make measure``
+     - release-1.3j, ``make measure``
      - Room for later ECO cells as planned
    * - Cell count
-     - About 32,000 at the first estimate. 121,460 after synthesis, of
+     - About 32,000 at the first estimate. 121,458 after synthesis in
+       the sign-off command's count, of
        which about 62,000 ABC buffers that the floorplan stage removes;
-       74,041 placed standard cells in the final layout
-     - eco-close-1
+       74,015 placed standard cells in the final layout
+     - release-1.3j
      - Sizes and power from the first estimate are superseded by the
        measured figures of this note
    * - BIST power and drop
-     - Estimates only (section 3.4)
-     - eco-close-1, ``make measure``
+     - Estimates only (sections 3.4 and 3.5)
+     - release-1.3j, ``make measure``
      - No power run of a simulated BIST exists
    * - Supplies
      - No order between the core and IO supplies is analysed, and the IO

@@ -40,9 +40,8 @@ specification applies to that one level.
 
 The units of the core are listed below, with the estimates at LANES = 4 and
 the standard cells that ``make unit-cells`` counts in the synthesized netlist
-of the release 1.3 layout (run eco-close-1, whose netlist is that of run
-release-1.3f; release 1.2 gave 120,204 cells from the RTL before the
-repairs). Synthesis flattens the core and keeps the
+of the release 1.3 layout (run release-1.3j; release 1.2 gave 120,204 cells
+from the RTL before the repairs). Synthesis flattens the core and keeps the
 instance path only in the names of registers, macros and instantiated cells.
 Every other cell is counted with the unit whose registers or macros it
 drives, and where it drives several, with the unit that drives it. The wave
@@ -1205,11 +1204,12 @@ Figure                                      Estimate     Measured
 ==========================================  ===========  ================
 Run length (cycles), chip bench             26,000       25,611
 Run length (cycles), final netlist                       25,960
-Power of the heaviest group (mW), core                   102.49, estimate
+Power of the heaviest group (mW), core                   102.45, estimate
 ==========================================  ===========  ================
 
-The measured figures come from run eco-close-1; the heaviest group is any
-pair of reference banks.
+The run length of the final netlist and the power come from release 1.3's
+layout, run release-1.3j (``make netlist-sim`` and ``make measure``); the
+heaviest group is any pair of reference banks.
 
 The power of the heaviest group must stay below 1.25 times the workload power
 of section 10.6, which the grid is sized for.
@@ -1451,8 +1451,8 @@ the side that the whole cell area of release 1.2 needs, which leaves the
 recovery as margin. The die of 2,756 um stays within the locked die area of
 7,680,000 um2. On the placed database of run place-6 the reachable core is
 2,455,153 um2, so 53% holds at most 1,301,231 um2 of cells. The final
-layout of release 1.3 holds 1,249,396 um2 of cells in that core
-(``make measure``, run eco-close-1): 50.9%.
+layout of release 1.3 holds 1,249,120 um2 of cells in that core
+(``make measure``, run release-1.3j): 50.9%.
 
 10.6 Power grid
 ---------------
@@ -1473,13 +1473,13 @@ it.
 =======================================  ===========  ===========
 Figure                                   Limit        Measured
 =======================================  ===========  ===========
-Static drop on VDD at workload power     1.6%         0.754%
-Static drop on VSS at workload power     1.6%         0.617%
-Workload power (mW)                                   121.86
+Static drop on VDD at workload power     1.6%         0.753%
+Static drop on VSS at workload power     1.6%         0.632%
+Workload power (mW)                                   121.65
 =======================================  ===========  ===========
 
 The measured figures are those of the power and drop checks of the whole
-sign-off run of release 1.3's layout, run eco-close-1 (typical corner, func mode, the bench's
+sign-off run of release 1.3's layout, run release-1.3j (typical corner, func mode, the bench's
 sustained workload on the final netlist, supply pads as ideal sources).
 
 

@@ -137,9 +137,9 @@ its stages up to the detailed route at commit 062ae11 and the rest at
 commit 490ba96, then `make THREADS=8 signoff` with the whole sign-off and
 the project's checks, each by the command that the Makefile gives. No
 commit after 490ba96 changes a flow file. Function figures come from
-function-4 (RTL of 6de2378, bench of e787504). The figures in `doc/`
-(power, drop, BIST power, chain table and netlist results) are still
-those of run eco-close-1 and name it. Release 1.2 (commit e0f54e3) is the
+function-4 (RTL of 6de2378, bench of e787504). The layout figures in
+`doc/` (power, drop, BIST power, timing, utilization, cell counts, chain
+table and netlist results) are release-1.3j's and name it. Release 1.2 (commit e0f54e3) is the
 last build of the RTL before the repairs.
 
 Closed:
