@@ -16,11 +16,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # The ring sits in the space between the core and the pads, fed by the five
-# core supply pad pairs.
+# core supply pad pairs. Its two 10 um lines run side by side along the whole
+# edge, and the kit's rule TM2.bR asks 5.0 um of space beside a TopMetal2 line
+# wider than 5.0 um over a run of more than 50 um, so they lie 5.0 um apart
+# on both layers: 29.5 um of the 35 um between core and pads.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
-    -widths 10.0 -spacings 2.0 -core_offsets 4.5 -connect_to_pads
+    -widths 10.0 -spacings 5.0 -core_offsets 4.5 -connect_to_pads
 
 # Metal1 rails and Metal5 both run horizontally and can't meet, so the rails
 # climb straight to TopMetal1, and Metal5 carries supply only over the SRAMs.
