@@ -26,7 +26,7 @@ stage = @mkdir -p $(BUILD)/logs && $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/
         || { tail -20 $(BUILD)/logs/$(1).out; exit 1; }
 
 .PHONY: test function synth floorplan place route gds handoff handoff-check handoff-check-bad signoff netlist-sim \
-        measure measure-bad sram-paths clock-skew clock-skew-bad ci reports check-modes check-layout check-floorplan check-floorplan-final check-floorplan-bad check-route-gate-bad \
+        tm2-space tm2-space-bad measure measure-bad sram-paths clock-skew clock-skew-bad ci reports check-modes check-layout check-floorplan check-floorplan-final check-floorplan-bad check-route-gate-bad \
         signoff-early clean
 
 # ------------------------------------------------------------------------------
@@ -218,9 +218,27 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory clock-skew-bad || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory handoff-check-bad || status=1; \
+	$(MAKE) --no-print-directory tm2-space || status=1; \
 	wait $$side || status=1; \
 	cat $(BUILD)/logs/signoff_side.log; \
 	exit $$status
+
+# The kit's rule TM2.bR (space beside a wide TopMetal2 line over a long run)
+# on the final GDS, which sign-off's deck run does not mark
+tm2-space: $(FINAL)/$(DESIGN).gds
+	python3 scripts/tm2_space.py $(FINAL)/$(DESIGN).gds $(DESIGN) $(BUILD)/tm2_space $(BUILD)/reports/tm2_space.rpt
+
+# The check must fail on a GDS with the core ring's lines 2 um apart, with one
+# marker there, and mark neither a pair exactly 5 um wide nor a short run
+tm2-space-bad:
+	@mkdir -p $(BUILD)/tm2_space_bad
+	$(or $(PYTHON_EXE),python3) tests/cases/tm2_space_bad/make_gds.py $(BUILD)/tm2_space_bad/tm2_space_bad.gds
+	python3 scripts/tm2_space.py $(BUILD)/tm2_space_bad/tm2_space_bad.gds tm2_space_bad $(BUILD)/tm2_space_bad \
+	    $(BUILD)/reports/tm2_space_bad.rpt && { echo "tm2_space passed a bad GDS"; exit 1; }; \
+	    grep -q "^FAIL  tm2_space  1 markers of TM2.bR" $(BUILD)/reports/tm2_space_bad.rpt \
+	        && grep -qx "  marker at (1378.08, 339.82)" $(BUILD)/reports/tm2_space_bad.rpt \
+	        || { echo "tm2_space missed the ring's gap or marked a line it must not"; exit 1; }
+	@echo "tm2_space failed on the bad GDS, as it must"
 
 # Largest A_DOUT load and read and write slack of each SRAM, on sign-off's
 # slow parasitics
@@ -328,7 +346,7 @@ reports: $(BUILD)/placed.odb
 
 # Synthesis through global placement and scan stitching, then the checks
 ci: check-modes check-layout signoff-early check-floorplan check-floorplan-bad check-route-gate-bad \
-    unit-cells unit-cells-bad
+    unit-cells unit-cells-bad tm2-space-bad
 
 # Each mode's check_setup report must exist, end with its closing line and
 # hold nothing else, and reading its constraints must name no missing object

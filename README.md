@@ -251,7 +251,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/cpmd_chip.toml --only lock,design,bench,coverage,mutants`,
 the flow from synthesis through global placement with its checks,
 `signoff run --early` on the placed database, the project's floorplan
-check and the entry check of the detailed route on its bad inputs.
+check and the entry check of the detailed route on its bad inputs, and
+the check of the kit's rule TM2.bR on its bad GDS (`make tm2-space-bad`).
 `make signoff` builds every stage to the GDS and the hand-off views, runs
 the whole sign-off and then the read-back of the hand-off views
 (`make handoff-check`), and beside the sign-off the netlist simulations of
@@ -259,7 +260,9 @@ the test procedure (`make netlist-sim`), the layout measurements (`make
 measure`), the cell count per unit (`make unit-cells`), the floorplan check
 on the final database (`make check-floorplan-final`) and, after it, the
 SRAM read and write slack on sign-off's parasitics (`make sram-paths`)
-and the clock skew check (`make clock-skew clock-skew-bad`); it took five
+the clock skew check (`make clock-skew clock-skew-bad`) and the kit's rule
+TM2.bR on the final GDS (`make tm2-space`), which sign-off's deck run does
+not mark; it took five
 and a half hours for release 1.2 on a 15-core 2.0 GHz machine and runs
 outside CI. Each stage is redone only when the content of its inputs changes.
 `make place` builds the placed database alone, and `tb/run.sh` runs the
