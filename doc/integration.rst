@@ -201,8 +201,9 @@ Total  5 VDD, 5 VSS                          4 IOVDD, 4 IOVSS
 The core runs at 1.2 V and is timed from 1.08 V (slow) to 1.32 V (fast). The
 pads run at an IO supply of 3.3 V, so every signal pin has 3.3 V CMOS levels.
 The IO supply rails run through the whole pad ring by abutment. The core
-supply pads feed a TopMetal1 and TopMetal2 ring around the core, and every
-core supply pad must be bonded for the drop figures of section 3.5 to hold.
+supply pads feed a TopMetal1 and TopMetal2 ring around the core, of two
+10 um lines 5.0 um apart, and every core supply pad must be bonded for the
+drop figures of section 3.5 to hold.
 
 3.4 Power
 ---------

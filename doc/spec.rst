@@ -1459,7 +1459,12 @@ layout of release 1.3 holds 1,249,120 um2 of cells in that core
 
 Signals use Metal1 to Metal5. The core grid uses Metal1 rails along the rows,
 vertical TopMetal1 straps and horizontal TopMetal2 straps, with a TopMetal1
-and TopMetal2 ring around the core fed by the core supply pads. Metal5
+and TopMetal2 ring around the core fed by the core supply pads. The ring's
+VDD and VSS lines are 10 um wide and lie 5.0 um apart, 4.5 um out from the
+core: the kit's rule TM2.bR asks 5.0 um of space beside a TopMetal2 line
+wider than 5.0 um over a parallel run of more than 50 um. Sign-off's deck
+run does not mark that rule, so ``make tm2-space`` checks it on the final
+GDS. Metal5
 straps lie only over the SRAMs, where they cross the Metal4 supply pins of
 every macro. The grid is fed from five core VDD and five core VSS pads, one pair on the
 west, north and east edges and two on the south.

@@ -7,9 +7,10 @@
 # parallel run longer than a length; its three values are read from the
 # kit's rule table. scripts/tm2_space.drc finds the markers with KLayout.
 #
-# It passes only when the run ends, its log closes, and its result database
-# holds the rule and no marker. A missing tool, kit table, GDS, log line or
-# result database, an unread marker or a failed run fails.
+# It passes only when the run ends, its log closes, the GDS holds a wide
+# TopMetal2 line, and the result database holds the rule and no marker. A
+# missing tool, kit table, GDS, log line or result database, an unread marker
+# or a failed run fails.
 #
 #   tm2_space.py GDS TOPCELL WORKDIR REPORT
 
@@ -66,7 +67,7 @@ def main():
     except (OSError, ValueError, KeyError, TypeError) as error:
         fail(report, f"cannot read TM2_bR, TM2_bR_w and TM2_bR_cr from {table}: {error!r}")
 
-    database = os.path.join(work, "tm2_space.lyrdb")
+    database = os.path.abspath(os.path.join(work, "tm2_space.lyrdb"))
     log = os.path.join(work, "tm2_space.log")
     for old in (database, log):
         if os.path.exists(old):
@@ -80,6 +81,11 @@ def main():
     text = open(log, errors="replace").read()
     if status != 0 or "tm2_space: done" not in text:
         fail(report, f"the KLayout run did not end (exit {status}), see {log}")
+    counts = re.search(r"tm2_space: wide lines (\d+), spaces (\d+), markers (\d+)", text)
+    if counts is None:
+        fail(report, f"the KLayout log {log} gives no counts")
+    if int(counts.group(1)) == 0:
+        fail(report, f"{gds} holds no TopMetal2 line wider than {width} um to judge")
     try:
         root = ET.parse(database).getroot()
     except (OSError, ET.ParseError) as error:
