@@ -19,7 +19,7 @@ the design in the specification. These notes cover what the board and the
 test floor need.
 
 The figures in these notes come from release 1.3's layout (run
-release-1.3j): its final database, its hand-off views, its whole sign-off
+release-1.3k): its final database, its hand-off views, its whole sign-off
 run and the project's checks on the same database. Each figure names its
 run. The design is not signed off (section 9).
 
@@ -209,18 +209,18 @@ drop figures of section 3.5 to hold.
 ---------
 
 Power at full rate comes from the power check of the whole sign-off run of
-release-1.3j. It uses the
+release-1.3k. It uses the
 activity of the bench's sustained workload on the final netlist, which
 runs at full rate, in the func mode at the typical corner. The activity comes from a run without cell delays, so glitch power
 is left out. The figures are listed below.
 
 =======================================  ===========
-Figure (release-1.3j, typical corner)    Power (mW)
+Figure (release-1.3k, typical corner)    Power (mW)
 =======================================  ===========
-Total at full rate                       121.65
-Clock network                            33.52
+Total at full rate                       121.56
+Clock network                            33.42
 Registers                                59.64
-Combinational logic                      23.13
+Combinational logic                      23.14
 SRAMs                                    1.14
 Pad cells                                4.22
 Leakage, included above                  0.02
@@ -231,7 +231,7 @@ banks in detection (specification, section 9.3), and the difference has not
 been explained.
 
 The BIST tests two SRAMs at a time, and its power is an estimate of
-``make measure`` on the final database of release-1.3j. It sets the engine, the
+``make measure`` on the final database of release-1.3k. It sets the engine, the
 collars, the active wrappers and the divider to 0.5 toggles per core cycle,
 takes the access energy of the active SRAMs from the kit's typical Liberty
 views, and holds every other register and input still with the clocks
@@ -239,10 +239,10 @@ running. The estimates are listed below. No power run of a simulated BIST
 has been made.
 
 =======================================  ===========
-Group (release-1.3j, estimate, typical)  Core (mW)
+Group (release-1.3k, estimate, typical)  Core (mW)
 =======================================  ===========
-Sample store and reorder memory          93.51
-Any pair of reference banks              102.45
+Sample store and reorder memory          93.46
+Any pair of reference banks              102.39
 =======================================  ===========
 
 The pads' own share of 2.69 mW is left out of the BIST figures. The current
@@ -260,18 +260,22 @@ and IOVSS feed no core cell and are not analysed. The drops are listed below.
 ==================================  ===========  ===========  ======  ============
 Case                                Drop (mV)    Drop (%)     Limit   Run
 ==================================  ===========  ===========  ======  ============
-VDD at full rate (121.65 mW)        9.04         0.753        1.6%    release-1.3j
-VSS at full rate (121.65 mW)        7.59         0.632        1.6%    release-1.3j
-VDD at BIST, banks 4 and 5          9.57         0.797        2.0%    release-1.3j,
-(102.45 mW)                                                           estimate
-VSS at BIST, banks 4 and 5          17.07        1.423        2.0%    release-1.3j,
-(102.45 mW)                                                           estimate
+VDD at full rate (121.56 mW)        9.06         0.755        1.6%    release-1.3k
+VSS at full rate (121.56 mW)        8.18         0.682        1.6%    release-1.3k
+VDD at BIST, banks 4 and 5          9.59         0.799        2.0%    release-1.3k,
+(102.39 mW)                                                           estimate
+VSS at BIST, banks 4 and 5          23.06        1.921        2.0%    release-1.3k,
+(102.39 mW)                                                           estimate
 ==================================  ===========  ===========  ======  ============
 
 The limit of 1.6% at full rate is the 2% limit scaled to the workload power,
 because static drop scales with current. Scaled up by 1.25 the VDD figure of
-release-1.3j is 0.94%. The BIST figures come from the project's own estimate,
-not from the sign-off command.
+release-1.3k is 0.94%. The BIST figures come from the project's own estimate,
+not from the sign-off command. The VSS drop at BIST lies within 0.08% of its
+limit, and it is about 22 mV whichever pair runs. Its worst point, like that
+of the full-rate VSS drop, is at the east end of row 311. There each Metal1
+VSS rail runs 56 um past the last VSS TopMetal1 strap to the core's edge and
+does not reach the ring.
 
 
 4. Clocks, Reset and Board Timing
@@ -527,7 +531,7 @@ faces the notch itself.
 9. Known Limitations
 ====================
 
-The design is not signed off. The whole sign-off run of the release-1.3j
+The design is not signed off. The whole sign-off run of the release-1.3k
 database gave SIGNOFF OPEN: every other check passed, and routing stays
 open on the tool row of its pending list.
 The items that an integrator or a test engineer must know are listed
@@ -542,31 +546,38 @@ below.
      - Run
      - Effect
    * - Timing
-     - Setup met in every mode and corner: worst +0.053386 ns in the
-       func and bist modes at the slow corner, +0.553046 ns in shift
-       and capture. Hold met: worst +0.050612 ns at the fast corner
-       (shift), +0.050616 ns in func, capture and bist. Clock slew met
-       at every clock pin, at most 134.95 ps
-     - release-1.3j
+     - Setup met in every mode and corner: worst +0.052117 ns in the
+       func and bist modes at the slow corner, +0.688877 ns in shift
+       and capture. Hold met: worst +0.056474 ns at the fast corner
+       (shift), +0.056479 ns in capture and +0.056487 ns in func and
+       bist. Clock slew met at every clock pin, at most 130.36 ps
+     - release-1.3k
      - 133 MHz holds at 1.08 V and 125 C with little margin on the path
-       into bank 7's collar ``fail`` register
+       into bank 6's collar ``fail`` register
    * - Slew and capacitance
      - Every slew, capacitance and fanout item passes in every mode and
-       corner. The SRAM outputs drive at most 9.60 fF of their 64 fF limit
-     - release-1.3j
+       corner. The SRAM outputs drive at most 8.99 fF of their 64 fF limit
+     - release-1.3k
      - None at the analysed corners
    * - Routing layers
      - The 40 signal ports on the bond pads' TopMetal2 are counted by the
        sign-off command as nets above Metal5
-     - release-1.3j
+     - release-1.3k
      - A fault of the check. No signal wire lies above Metal5, and the LEF
        pins are the bond pad openings
+   * - Kit rule TM2.bR
+     - Sign-off's deck run does not mark this rule (5.0 um beside a
+       TopMetal2 line wider than 5.0 um over a run of more than 50 um).
+       The project's own check, ``make tm2-space``, finds no marker on
+       the GDS
+     - release-1.3k
+     - None on this GDS; a changed grid must pass ``make tm2-space``
    * - Scan capture
      - A capture pattern without a BIST run before it leaves 64, 16 and
        64 of the captured bits of chains 0, 2 and 5 unknown, within a
        tenth; no bit differs from the reference. After a BIST run 3 bits
        of chain 5 stay unknown
-     - release-1.3j, ``make netlist-sim``
+     - release-1.3k, ``make netlist-sim``
      - The tester masks the bits that the simulation leaves unknown
    * - Scan fault coverage
      - Not known. No patterns beyond the flush, random shift and one
@@ -578,21 +589,22 @@ below.
      - Constraints
      - A heavier TDO net needs a board buffer (section 4.3)
    * - Utilization
-     - 50.9% of the reachable core (1,249,120 of 2,455,153 um2), against
+     - 50.9% of the reachable core (1,249,349 of 2,455,153 um2), against
        at most 53%
-     - release-1.3j, ``make measure``
+     - release-1.3k, ``make measure``
      - Room for later ECO cells as planned
    * - Cell count
      - About 32,000 at the first estimate. 121,458 after synthesis in
        the sign-off command's count, of
        which about 62,000 ABC buffers that the floorplan stage removes;
-       74,015 placed standard cells in the final layout
-     - release-1.3j
+       74,051 placed standard cells in the final layout
+     - release-1.3k
      - Sizes and power from the first estimate are superseded by the
        measured figures of this note
    * - BIST power and drop
-     - Estimates only (sections 3.4 and 3.5)
-     - release-1.3j, ``make measure``
+     - Estimates only (sections 3.4 and 3.5); the VSS drop at BIST,
+       1.921%, lies within 0.08% of its 2.0% limit
+     - release-1.3k, ``make measure``
      - No power run of a simulated BIST exists
    * - Supplies
      - No order between the core and IO supplies is analysed, and the IO

@@ -40,7 +40,7 @@ specification applies to that one level.
 
 The units of the core are listed below, with the estimates at LANES = 4 and
 the standard cells that ``make unit-cells`` counts in the synthesized netlist
-of the release 1.3 layout (run release-1.3j; release 1.2 gave 120,204 cells
+of the release 1.3 layout (run release-1.3k; release 1.2 gave 120,204 cells
 from the RTL before the repairs). Synthesis flattens the core and keeps the
 instance path only in the names of registers, macros and instantiated cells.
 Every other cell is counted with the unit whose registers or macros it
@@ -1204,11 +1204,11 @@ Figure                                      Estimate     Measured
 ==========================================  ===========  ================
 Run length (cycles), chip bench             26,000       25,611
 Run length (cycles), final netlist                       25,960
-Power of the heaviest group (mW), core                   102.45, estimate
+Power of the heaviest group (mW), core                   102.39, estimate
 ==========================================  ===========  ================
 
 The run length of the final netlist and the power come from release 1.3's
-layout, run release-1.3j (``make netlist-sim`` and ``make measure``); the
+layout, run release-1.3k (``make netlist-sim`` and ``make measure``); the
 heaviest group is any pair of reference banks.
 
 The power of the heaviest group must stay below 1.25 times the workload power
@@ -1451,8 +1451,8 @@ the side that the whole cell area of release 1.2 needs, which leaves the
 recovery as margin. The die of 2,756 um stays within the locked die area of
 7,680,000 um2. On the placed database of run place-6 the reachable core is
 2,455,153 um2, so 53% holds at most 1,301,231 um2 of cells. The final
-layout of release 1.3 holds 1,249,120 um2 of cells in that core
-(``make measure``, run release-1.3j): 50.9%.
+layout of release 1.3 holds 1,249,349 um2 of cells in that core
+(``make measure``, run release-1.3k): 50.9%.
 
 10.6 Power grid
 ---------------
@@ -1478,13 +1478,13 @@ it.
 =======================================  ===========  ===========
 Figure                                   Limit        Measured
 =======================================  ===========  ===========
-Static drop on VDD at workload power     1.6%         0.753%
-Static drop on VSS at workload power     1.6%         0.632%
-Workload power (mW)                                   121.65
+Static drop on VDD at workload power     1.6%         0.755%
+Static drop on VSS at workload power     1.6%         0.682%
+Workload power (mW)                                   121.56
 =======================================  ===========  ===========
 
 The measured figures are those of the power and drop checks of the whole
-sign-off run of release 1.3's layout, run release-1.3j (typical corner, func mode, the bench's
+sign-off run of release 1.3's layout, run release-1.3k (typical corner, func mode, the bench's
 sustained workload on the final netlist, supply pads as ideal sources).
 
 

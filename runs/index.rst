@@ -397,6 +397,15 @@ session with both corners loaded, the row says so.
      - DRC and LVS pass (sign-off)
      - 1,249,120 (sign-off cell area; 50.9%)
      - ``release_1_3.rst``
+   * - release-1.3k
+     - one make with an empty build folder and ``THREADS=8`` at ea9d34f (core ring lines 5.0 um apart for TM2.bR): synthesis to scan_swap at 5f25b3e, whose files those stages read are unchanged; ``make signoff``, whole sign-off with ``--record`` SIGNOFF OPEN (routing tool item); ``make tm2-space`` 0 markers
+     - +0.052117 (sign-off, func and bist)
+     - 0.000 (sign-off)
+     - +0.056474 fast, shift (sign-off)
+     - 0 before and after repair
+     - DRC and LVS pass (sign-off); TM2.bR 0 markers (``make tm2-space``)
+     - 1,249,349 (sign-off cell area; 50.9%)
+     - ``release_1_3.rst``
    * - eco-close-trial-1
      - the eco_close stage at 1a2e6b9 (free stretches only) on a copy of release-1.3j's detailed route, 6 threads; three rounds
      - -0.6506 after round 3 (flow's extraction)
@@ -425,7 +434,7 @@ first one with a verdict and a line in ``signoff.csv`` (run signoff-2).
 ``signoff_3.rst`` records the whole run after the repair stages (run
 signoff-3), and ``signoff_4.rst`` the one on the final repaired chip (run
 signoff-4). ``signoff.csv`` holds the figures that ``--record`` wrote in
-the latest whole run, that of run release-1.3j. ``logic_1.rst`` and ``logic_2.rst`` record sign-off's
+the latest whole run, that of run release-1.3k. ``logic_1.rst`` and ``logic_2.rst`` record sign-off's
 netlist checks run ahead of the route on the clock tree databases (runs
 logic-1 and logic-2). ``early_1.rst`` records the early sign-off on the
 placed design (run early-1), ``function_1.rst`` the sign-off function checks
@@ -459,7 +468,9 @@ a copy of its eco_size database (run eco-setup-1), the eco_close stage on
 that copy and its whole sign-off (run eco-close-1), eco_size again on a
 copy of release-1.3f's eco database (run release-1.3h), a clean make at
 commit 883a90b (run release-1.3i, lost before it ended), the clean make of
-this flow with its whole sign-off (run release-1.3j) and the trials of its
+the flow of 490ba96 with its whole sign-off (run release-1.3j), the clean
+make with the core ring's lines 5.0 um apart and its whole sign-off (run
+release-1.3k) and the trials of its
 row search (runs place-trial-1, place-trial-2, region-trial-1 and
 eco-close-trial-1), the antenna check of
 the SRAM inputs (runs antenna-1 and antenna-2), the global route with Metal3 at 30%

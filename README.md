@@ -11,13 +11,12 @@ as one flat level, `cpmd_chip`, with ten SRAMs and a ring of 58 pads.
 
 ![routed chip](runs/layout_routed.png)
 
-The picture shows the final database of run release-1.3j
-(`runs/release_1_3.rst`, section 8.15): release 1.3's layout, the
-repaired RTL at the outline of the second freeze, built by one make from
-a clean checkout with `THREADS=8` at this commit's flow. Its stages up to
-the detailed route ran at commit 062ae11, whose files they read are
-unchanged since, and the rest at commit 490ba96, whose flow this commit
-keeps. Its whole sign-off with `--record` (`make THREADS=8 signoff`) gave
+The picture shows the final database of run release-1.3k
+(`runs/release_1_3.rst`, section 8.16): release 1.3's layout, the
+repaired RTL at the outline of the second freeze, built with `THREADS=8`
+from an empty build folder by a make at commit ea9d34f, whose flow this
+commit keeps. Synthesis, the floorplan and scan_swap ran at commit
+5f25b3e, whose files they read are unchanged since. Its whole sign-off with `--record` (`make THREADS=8 signoff`) gave
 **SIGNOFF OPEN**: every check passes but the routing check's top-layer
 item, a tool item in `signoff/pending`, so the design is not signed off
 (only SIGNOFF PASS counts). Of the project's own checks only the clock
@@ -52,59 +51,66 @@ net was named like its buffer. This commit's flow sets each new or resized cell 
 place of a row before legalisation, pushing cells aside along the row
 where no stretch is free and letting a new cell join a band, and names
 every new net apart from its cell, so that the stages read its
-parasitics (record section 8.15).
+parasitics (record section 8.15). The core ring's two 10 um lines lie
+5.0 um apart, as the kit's rule TM2.bR asks beside a TopMetal2 line wider
+than 5.0 um over a run of more than 50 um. Sign-off's deck run does not
+mark that rule, so `make tm2-space` checks it on the final GDS (record
+section 8.16).
 
-Run release-1.3j:
+Run release-1.3k:
 
 - Sign-off passes every check but the routing tool item: setup
-  +0.053386 ns, hold +0.050612 ns in every mode (capture and its 13
+  +0.052117 ns, hold +0.056474 ns in every mode (capture and its 13
   `ring_clk` and `tck` receivers included), clock pin slew at most
-  134.95 ps, no slew or capacitance pin over its limit, DRC, LVS,
+  130.36 ps, no slew or capacitance pin over its limit, DRC, LVS,
   antenna, power and drop.
+- `make tm2-space` finds no TM2.bR marker on its GDS.
 - Not one new or resized cell of the three repair stages moved in
   legalisation, and one new cell (the `test_mode` pad's buffer, where
   the core's edge strip has no row) went more than 50 um.
 - Every netlist simulation passes.
 - The clk tree still misses the skew target of specification 11.1.
 
-The figures below are release-1.3j's unless another run is named.
+The figures below are release-1.3k's unless another run is named.
 Function figures come from run function-4 (RTL of commit 6de2378, bench
 of e787504).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 32 cycles per symbol | 32 | release-1.3j (sign-off bench workload) |
-| Latency, sample to LLR | at most 400 symbol periods | 263 for a regular pair, 284 at most over all runs | release-1.3j, function-2 |
+| Throughput | 32 cycles per symbol | 32 | release-1.3k (sign-off bench workload) |
+| Latency, sample to LLR | at most 400 symbol periods | 263 for a regular pair, 284 at most over all runs | release-1.3k, function-2 |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass, 98.43% lines, 97.48% branches, 27 of 30 and 19 of 20 | function-4 |
 | LLR quality at the window end | slots 126 and 127 within a factor of two of the interior | 1.04 and 1.11 times the interior's bit error rate at 14 dB (216 times for slot 127 before) | model quality (`runs/model_quality.rst`) |
-| Standard cells (LANES = 4) | about 32,000 (estimate) | 121,458 after synthesis, of which about 62,000 ABC buffers that the floorplan stage removes; 74,015 placed in the final layout; per unit in `doc/spec.rst`, section 1 | release-1.3j (sign-off figures synth_cells and placed_cells), `make unit-cells` |
-| Gate-level bench from random starts | every run passes | 24 of 24 items pass | release-1.3j |
-| Setup, every mode and corner | WNS 0 | met: +0.053386 ns in func and bist at the slow corner (bank 7's collar `fail` register); shift and capture +0.553046 ns | release-1.3j |
-| Hold, recovery and removal, every mode and corner | WNS 0 | met: worst hold +0.050612 ns at the fast corner (shift; +0.050616 ns in func, capture and bist), capture mode and its 13 `ring_clk` and `tck` receivers included; recovery +0.37012 ns | release-1.3j |
-| Slew, capacitance, fanout | within Liberty and the SDC | met in every mode and corner; the output pads' bond side is held to the board's load | release-1.3j |
-| Clock pin slew | at most 150 ps | met: 134.95 ps at worst (typical), 9,946 pins | release-1.3j |
-| Utilization of the reachable core | at most 53% | met: 50.9% (1,249,120 of 2,455,153 um2) | release-1.3j (`make measure`, `make check-floorplan-final`) |
-| Global-route overflow | none | 0 before and after repair | release-1.3j |
-| Antenna, DRC, LVS, power and drop | clean, 1.6% drop | antenna, DRC (kit decks with density; extra rules left out above 10,000 cells) and LVS 28 of 28 pass; power 121.65 mW, static drop 0.753% (VDD) and 0.632% (VSS); BIST drop estimate 0.797% (VDD) and 1.423% (VSS), limit 2.0% | release-1.3j |
-| Routing, grid, placement, macros | clean | all pass but the ports on the bond pads' TopMetal2, a tool item, tried again with signoff 1.6d | release-1.3j |
-| Scan | 8 chains within one flop, lockup at every change of clock or edge, shift and capture through every chain | chains of 1,240 to 1,243 cycles at the pins; flush and random pattern through all 8 chains with 0 of 20,912 bits wrong; the plain capture from reset with 0 wrong and at most 64 unknown bits a chain (within 10%); the capture after the BIST through the TAP with 0 wrong and 3 unknown | netlist-sim on release-1.3j |
-| BIST through the TAP | every SRAM passes, a stuck bit fails | all 10 pass in 25,960 core cycles, a stuck bit fails its SRAM alone, IDCODE 0x1C3D0001 and BYPASS read back, no unknown output after reset | netlist-sim on release-1.3j |
-| Hand-off views | read back by their receivers' tools | LEF, GDS, Liberty (sample bus checks included), netlist, SPEF and SDC read back (48 items); worst slack per mode and corner within 0.0046 ns of sign-off's in func and bist (limit 0.15 ns) and within 0.1734 ns in shift and capture (limit 0.8 ns); the bad views fail | release-1.3j |
-| Outline of the second freeze | die area at most 7,680,000 um2 | core 2,046 um, die 2,756 um square (7,595,536 um2) | release-1.3j, specification 10.5 |
-| SRAM read registers at the pins | no A_DOUT net over 32 fF, no buffer | at most 9.60 fF, no buffer; read slack +1.163 to +1.606 ns, write slack +0.218 to +1.630 ns on sign-off's slow parasitics | release-1.3j (`make sram-paths`) |
-| Clock skew | registers within 0.10 ns of the mean, launch at most 0.15 ns after capture (specification 11.1) | missed: 385 of 8,913 registers more than 0.10 ns from the mean (worst 0.227 ns), 27 of 25,711 paths launched more than 0.15 ns after capture (worst 0.238 ns), in `signoff/pending` | release-1.3j (`make clock-skew`) |
+| Standard cells (LANES = 4) | about 32,000 (estimate) | 121,458 after synthesis, of which about 62,000 ABC buffers that the floorplan stage removes; 74,051 placed in the final layout; per unit in `doc/spec.rst`, section 1 | release-1.3k (sign-off figures synth_cells and placed_cells), `make unit-cells` |
+| Gate-level bench from random starts | every run passes | 24 of 24 items pass | release-1.3k |
+| Setup, every mode and corner | WNS 0 | met: +0.052117 ns in func and bist at the slow corner (bank 6's collar `fail` register); shift and capture +0.688877 ns | release-1.3k |
+| Hold, recovery and removal, every mode and corner | WNS 0 | met: worst hold +0.056474 ns at the fast corner (shift; +0.056479 ns in capture, +0.056487 ns in func and bist), capture mode and its 13 `ring_clk` and `tck` receivers included; recovery +0.36699 ns | release-1.3k |
+| Slew, capacitance, fanout | within Liberty and the SDC | met in every mode and corner; the output pads' bond side is held to the board's load | release-1.3k |
+| Clock pin slew | at most 150 ps | met: 130.36 ps at worst (typical), 9,946 pins | release-1.3k |
+| Utilization of the reachable core | at most 53% | met: 50.9% (1,249,349 of 2,455,153 um2) | release-1.3k (`make measure`, `make check-floorplan-final`) |
+| Global-route overflow | none | 0 before and after repair | release-1.3k |
+| Antenna, DRC, LVS, power and drop | clean, 1.6% drop | antenna, DRC (kit decks with density; extra rules left out above 10,000 cells) and LVS 28 of 28 pass; power 121.56 mW, static drop 0.755% (VDD) and 0.682% (VSS); BIST drop estimate 0.799% (VDD) and 1.921% (VSS), limit 2.0% | release-1.3k |
+| Kit rule TM2.bR (`cpmd_chip:drc:rule/TM2.bR`), which sign-off's deck run does not mark | no marker | 0 markers on the final GDS | release-1.3k (`make tm2-space`) |
+| Routing, grid, placement, macros | clean | all pass but the ports on the bond pads' TopMetal2, a tool item, tried again with signoff 1.6d | release-1.3k |
+| Scan | 8 chains within one flop, lockup at every change of clock or edge, shift and capture through every chain | chains of 1,240 to 1,243 cycles at the pins; flush and random pattern through all 8 chains with 0 of 20,912 bits wrong; the plain capture from reset with 0 wrong and at most 64 unknown bits a chain (within 10%); the capture after the BIST through the TAP with 0 wrong and 3 unknown | netlist-sim on release-1.3k |
+| BIST through the TAP | every SRAM passes, a stuck bit fails | all 10 pass in 25,960 core cycles, a stuck bit fails its SRAM alone, IDCODE 0x1C3D0001 and BYPASS read back, no unknown output after reset | netlist-sim on release-1.3k |
+| Hand-off views | read back by their receivers' tools | LEF, GDS, Liberty (sample bus checks included), netlist, SPEF and SDC read back (48 items); worst slack per mode and corner within 0.0049 ns of sign-off's in func and bist (limit 0.15 ns) and within 0.0567 ns in shift and capture (limit 0.8 ns); the bad views fail | release-1.3k |
+| Outline of the second freeze | die area at most 7,680,000 um2 | core 2,046 um, die 2,756 um square (7,595,536 um2) | release-1.3k, specification 10.5 |
+| SRAM read registers at the pins | no A_DOUT net over 32 fF, no buffer | at most 8.99 fF, no buffer; read slack +1.161 to +1.612 ns, write slack +0.174 to +1.625 ns on sign-off's slow parasitics | release-1.3k (`make sram-paths`) |
+| Clock skew | registers within 0.10 ns of the mean, launch at most 0.15 ns after capture (specification 11.1) | missed: 395 of 8,913 registers more than 0.10 ns from the mean (worst 0.233 ns), 30 of 25,712 paths launched more than 0.15 ns after capture (worst 0.201 ns), in `signoff/pending` | release-1.3k (`make clock-skew`) |
 
 ## Releases
 
-Release 1.3 is not released. Its layout is run release-1.3j's
-(`runs/release_1_3.rst`, section 8.15): one make from a clean checkout at
-this commit's flow with `THREADS=8`, from synthesis to the final
+Release 1.3 is not released. Its layout is run release-1.3k's
+(`runs/release_1_3.rst`, section 8.16): a make with an empty build folder
+at this commit's flow with `THREADS=8`, from synthesis to the final
 database, the GDS, the hand-off views and `make signoff`, whose whole
 sign-off gave SIGNOFF OPEN on the routing tool item alone. On this
-machine its stages took about 3 h 30 min at 8 threads: 45 minutes to the
-detailed route, 1 h 45 min for the three repair stages and the final
-stage, and 58 minutes for the GDS, the hand-off views, the sign-off and
-the project's checks. The
+machine its stages took about 3 h 16 min at 8 threads: 53 minutes to the
+detailed route, 1 h 33 min for the three repair stages and the final
+stage, and 50 minutes for the GDS, the hand-off views, the sign-off and
+the project's checks. Run release-1.3j (section 8.15), the make before
+it, had its core ring's lines 2.0 um apart. The
 earlier layout of release 1.3, release-1.3f's to eco_size round 1 and
 run eco-close-1's after it (record sections 8.5 to 8.12), was not one
 clean make.
@@ -132,14 +138,15 @@ limit; its sign-off left two SRAM output pins of bank 3 over 64 fF.
 
 ## Status
 
-Layout figures come from run release-1.3j: a make from a clean checkout,
-its stages up to the detailed route at commit 062ae11 and the rest at
-commit 490ba96, then `make THREADS=8 signoff` with the whole sign-off and
-the project's checks, each by the command that the Makefile gives. No
-commit after 490ba96 changes a flow file. Function figures come from
-function-4 (RTL of 6de2378, bench of e787504). The layout figures in
-`doc/` (power, drop, BIST power, timing, utilization, cell counts, chain
-table and netlist results) are release-1.3j's and name it. Release 1.2 (commit e0f54e3) is the
+Layout figures come from run release-1.3k: `make THREADS=8 signoff` at
+commit ea9d34f with an empty build folder, its first three stages at
+5f25b3e, with the whole sign-off and the project's checks, each by the
+command that the Makefile gives; `make tm2-space` ran by hand on its GDS
+at commit 7c55937. No commit after ea9d34f changes a file that a stage
+reads. Function figures come from function-4 (RTL of 6de2378, bench of
+e787504). The layout figures in `doc/` (power, drop, BIST power, timing,
+utilization, cell counts, chain table and netlist results) are
+release-1.3k's and name it. Release 1.2 (commit e0f54e3) is the
 last build of the RTL before the repairs.
 
 Closed:
@@ -152,13 +159,14 @@ Closed:
 - The four mode constraints, with TDO timed into 9 pF and no hold waiver
   on the `ring_clk` and `tck` receivers.
 - The flow from an empty folder to a routed, filled and sealed GDS at the
-  outline of the second freeze, in one make (run release-1.3j).
-- From release-1.3j's sign-off (SIGNOFF OPEN, record section 8.15), every
+  outline of the second freeze, in one make (run release-1.3k).
+- From release-1.3k's sign-off (SIGNOFF OPEN, record section 8.16), every
   check but the routing tool item: slack, clocks, electrical, DRC, LVS,
   antenna, grid, power and drop, gate-level simulation, equivalence,
   crossings and the rest; hold in every mode and corner, capture mode and
   its 13 receivers included.
-- From release-1.3j's own checks:
+- From release-1.3k's own checks:
+  - the kit's rule TM2.bR on the GDS (`make tm2-space`, 0 markers);
   - utilization (`make measure`);
   - every netlist simulation of the test procedure
     (`doc/test_procedure.rst`, `make netlist-sim`);
@@ -170,14 +178,14 @@ Open:
 
 - Sign-off: the routing check counts the 40 signal ports on the bond
   pads' TopMetal2 as nets above Metal5. This is a tool item in
-  `signoff/pending`, tried again with signoff 1.6d on release-1.3j. The
+  `signoff/pending`, run again with signoff 1.6d on release-1.3k. The
   project's routing_layers check (`make check-floorplan-final`) stands
   in, and it passes on the final database. With it the verdict is
   SIGNOFF OPEN, not SIGNOFF PASS, so the design is not signed off.
 - The clk tree misses the skew target of specification 11.1 on the
-  routed layout (`signoff/pending`). In release-1.3j, 385 of 8,913
-  registers lie more than 0.10 ns from the mean (worst 0.227 ns), and
-  27 paths launch more than 0.15 ns after capture (worst 0.238 ns).
+  routed layout (`signoff/pending`). In release-1.3k, 395 of 8,913
+  registers lie more than 0.10 ns from the mean (worst 0.233 ns), and
+  30 paths launch more than 0.15 ns after capture (worst 0.201 ns).
 - Outside sign-off:
   - The global-route estimate lies up to 0.222 ns from the extraction,
     against a target of 0.15 ns (runs est-2 and est-3).
@@ -200,23 +208,28 @@ Weaknesses:
   of banks 4 and 2), named from the nearest pin (record section 8.12). On
   the detailed route of run release-1.3 the same deck found 9 SRAM inputs,
   `A_BIST_ADDR` bits, at 200 to 245 (run antenna-1). Neither sign-off,
-  OpenROAD nor the kit's deck sees them. The deck was not run on
-  release-1.3j's GDS.
+  OpenROAD nor the kit's deck sees them. The deck was not run on the GDS
+  of release-1.3j or release-1.3k.
 - The rows beside the SRAM pins are 95 to 99% full (release-1.3j's
   detailed route). The repair stages now open room for a new or resized
-  cell by pushing up to 16 cells aside along a row; in release-1.3j the
-  eco stage pushed 270 cells, and their nets were routed again with the
+  cell by pushing up to 16 cells aside along a row; in release-1.3k the
+  eco stage pushed 260 cells, and their nets were routed again with the
   changed ones. The `test_mode` pad's buffer still went 152 um from its
   point inside the core, where the edge strip has no row, and one resize
-  of the eco stage was kept back for want of room (`fanout7557`).
+  of eco_size and eco_close was kept back for want of room (`_220514_`).
 - The eco stage's design repair on the placement estimate still hangs
-  sg13g2_buf_1 fanout buffers on long reset nets: in release-1.3j the
-  reset tree of the backward pass read -0.760 ns after that stage, and
+  sg13g2_buf_1 fanout buffers on long reset nets: in release-1.3k the
+  reset tree of the backward pass read -0.696 ns after that stage, and
   eco_size's sizing cleared it.
-- The BIST drop estimate on VSS is 1.423% in release-1.3j against 0.790%
-  in eco-close-1 (limit 2.0%); the cause was not looked into.
-- Repair after routing takes about 1 h 45 min at 8 threads (release-1.3j:
-  eco 30 minutes, eco_size 38, eco_close and final 37). That is not the repair of
+- The BIST drop estimate on VSS is 1.921% in release-1.3k, within 0.08%
+  of its 2.0% limit, and about 22 mV whichever SRAMs run. Its worst
+  point, and that of sign-off's full-rate VSS drop (0.682%), is the east
+  end of row 311. Read from the grid, not tested: each Metal1 VSS rail
+  runs 56 um past the last VSS TopMetal1 strap to the core's east edge
+  and does not reach the ring (the last VDD strap is 18 um from the
+  edge). The grid was not changed for it.
+- Repair after routing takes about 1 h 33 min at 8 threads (release-1.3k:
+  eco 28 minutes, eco_size 35, eco_close and final 30). That is not the repair of
   minutes that the flow aims at.
 
 ## Layout of the repository
